@@ -21,8 +21,12 @@ ring_rst_n ring_clk  ring reset, active low, synchronous to ``ring_clk``
 
 Both resets must be held low for at least four cycles of their own clock.
 At power-up you must assert both. Each reset can also be asserted alone, with
-the outcome given under `Resets`_. While a reset is asserted, no port that it
-covers accepts or offers a transfer.
+the outcome given under `Resets`_. ``rst_n`` covers the quad, fill and drain
+ports, and ``ring_rst_n`` the ring ports. The block samples each reset at the
+rising edge of its clock. A transfer offered in a cycle in which the reset is
+low is dropped, and from the first edge that samples the reset low until the
+reset is released, every ready and valid output of the ports that it covers
+is low.
 
 In the scan shift mode both clocks run at 100 MHz and ``scan_en`` is high.
 
@@ -116,7 +120,9 @@ The target field of ``drain_addr`` is the target of the quad.
 A fill overwrites the whole line. It takes effect in the order of its
 handshake: every quad of that line that is issued after the fill was
 accepted reads the fill's data. A fill waits while a quad of its line is
-being blended, and is then written within 48 clocks.
+being blended. It is written within 48 clocks of reaching the head of the
+fill buffer, that wait included, and it reaches the head at once when no
+earlier fill is waiting.
 
 A drain carries the line as it stands after the quad's blend, with every
 pixel that the quad did not write. Drains leave in the order that their quads
@@ -141,10 +147,12 @@ A write stores its data byte in the shadow state at ``address``, which is
 arm all the same. Once an arm is complete, the slice takes no further ring
 byte until the core has copied the shadow state into the active state.
 The core copies it in one clock when the arm's token equals the token of the
-oldest waiting quad, or at once when it equals the active token. Quads
-issued after the copy use the new state. When the arm repeats the active
-token, which quads see the new state is not defined, so give a new draw a
-new token.
+oldest waiting quad, or at once when it equals the token of a valid active
+state. Quads issued after the copy use the new state. A quad whose token is
+neither active nor armed waits at issue, with every quad behind it, so the
+draws must be armed in the order of their quads. When the arm repeats the
+active token, which quads see the new state is not defined, so give a new
+draw a new token.
 
 ======= ====== =========================================================
 Offset  Bits   Field
@@ -267,6 +275,8 @@ drained. The active state becomes invalid, so no quad issues until the ring
 arms a token again. An arm that was waiting for the core is released without
 a copy. Cache lines that had a quad or a fill in progress at the reset hold
 undefined data until they are filled again. Other lines keep their data.
+After power-up every line is undefined, so the L2 must fill a line before
+the first quad that uses it.
 
 A ring reset (``ring_rst_n``) alone drops a partly received packet and the
 bytes held in the ring node, and clears every shadow field. An arm that the

@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was worked through case by case against the requirements before
+design work began. Each row gives a case that broke it, the severity, the
+fix now in the specification (``spec.rst``) and what covers it. Testbench
+runs are named as in the specification, and runs marked planned do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``drain_ready`` registered, the block acts on the ready of the
+       cycle before. A line offered as ready falls is lost, and the head
+       line is sent twice after a stall. The ring output misframes every
+       downstream slice the same way.
+     - serious
+     - ``drain_ready`` and ``ring_out_ready`` drive the load enable of their
+       output registers through one logic level, within the port budget.
+       Valid and data stay registered, and inputs use a two-entry skid
+       buffer with a registered ready.
+     - ``backpressure`` run
+   * - DR-2
+     - A fill waiting for quad P of its line is overtaken by a later quad Q
+       of that line, which is blended against pre-fill data, and the fill
+       then overwrites Q's result. A full-rate stream on the fill's banks
+       starves it.
+     - serious
+     - A fill is ordered at its handshake, and its line is in flight until
+       both words are written. A fill that stays unwritten 8 cycles after
+       its line is free holds issue, which bounds it at 48 clocks.
+     - ``fills`` run, which reports ``fill_wait_worst_clocks``, the Murphi
+       cycle model, the Murphi message model (planned)
+   * - DR-3
+     - Four targets' lines in one bank, or one target streaming into one
+       bank, give one quad in four clocks. A read-to-write offset of 14
+       puts reads and writes in the same cycles, 1.88 blends a clock on
+       round-robin banks.
+     - serious
+     - Word 0 goes to bank {0, b[0]} and word 1 to {1, b[0]}, at address
+       {b[1], line}. Writes follow reads by 13 clocks, so reads are even and
+       writes odd, and any bank sequence runs at the full rate.
+     - ``one_bank`` and ``workload`` runs, the Murphi cycle model
+   * - DR-4
+     - A drain buffer sized to the quads in flight (8) gives 8 issues in
+       the 18-clock credit loop, 1.78 blends a clock with the L2 ready.
+     - moderate
+     - The buffer covers the credit loop with one register stage to spare,
+       10 entries.
+     - ``workload`` run
+   * - DR-5
+     - The first draw uses the reset value of the active token. Its quads
+       issue with reset state, the armed shadow is never copied, and the
+       held ring stops all 48 slices. A ring reset alone followed by an arm
+       of the active token does the same.
+     - serious
+     - The active state has a valid bit that the core reset clears, and a
+       quad issues only while it is valid with a matching token. An arm of
+       the active token is copied at once.
+     - ``resets`` run
+   * - DR-6
+     - Emptying the lanes and a ring round trip at each draw switch cost
+       about 28 clocks, 1.64 blends a clock at 64 quads a draw.
+     - moderate
+     - Each lane holds its quad's state from issue, and the core copies the
+       shadow as soon as the head quad's token is armed. The switch costs at
+       most one issue slot.
+     - ``draws`` run, which reports ``draw_switch_clocks``
+   * - DR-7
+     - A clock gate enabled only by stage strobes stays closed during a
+       synchronous reset, so in-flight entries keep power-up values. The
+       first quad to a marked line waits forever, and ``quad_ready`` and
+       ``drain_valid`` go unknown.
+     - serious
+     - Every gate over flops with a reset is also enabled while that reset
+       is asserted. Each reset is held for four cycles of its clock.
+     - ``resets`` run, four-state simulation (planned)
+   * - DR-8
+     - Infinity times a zero factor, a sum of two negative zeros, min of
+       signed zeros and UNORM pack of NaN have no answer in exact rational
+       arithmetic. Repacking a masked NaN changes its payload.
+     - serious
+     - The interface states the special-value rules. The model keeps
+       rationals for finite values only, and masked channels and uncovered
+       pixels keep their stored bits.
+     - ``specials`` run
+   * - DR-9
+     - About 1,230 ICGx1 gates, ungated input registers and the tree give
+       idle power of 16 to 18.5% of full load at SS, above the 15% limit.
+     - serious
+     - ICGx4 or ICGx5 gates of about 40 flops, input registers gated by the
+       port valid, ratios reported at SS with TT alongside.
+     - power of the ``idle``, ``partial`` and ``workload`` runs on
+       routed parasitics, with the ratio script (planned)
+   * - DR-10
+     - Liberty already charges 3.03 mW for each SRAM clock pin, and
+       ``macro_mw`` only adds, so a grid sized for 18 mW of SRAM power sees
+       about 24 mW.
+     - moderate
+     - The grid and feed points are sized for Liberty power, the
+       specification's figures act as a floor, and SRAM figures are marked
+       as estimates.
+     - sign-off IR run with the bump feed points, SRAM rows of the power
+       report (planned)
+   * - DR-11
+     - Single-port source buffers allow one quad in two clocks. One lane
+       gives one blend a clock, and three lanes cannot reach three.
+     - moderate
+     - The specification states the buffer bound. ``LANES`` is planned at
+       2, and the first synthesis counts cells at 1, 2 and 3.
+     - ``workload`` run, first-synthesis cell counts in the run records
+       (planned)
+   * - DR-12
+     - With R0 and MY alone, the read pins of the lower source buffer and
+       lower banks sit 34 and 47 um further from the lanes, on 256 wires
+       each.
+     - minor
+     - R0, MY, MX and R180 are all allowed, turned so that read pins face
+       the lanes and mid-height.
+     - floorplan check of macro orientations, sign-off timing of the
+       SRAM read paths (planned)
+   * - DR-13
+     - Quad P's drain waits in the drain buffer while the L2 reallocates
+       its line and sends a fill. P's drain then carries old pixels into
+       the new tile.
+     - serious
+     - Every quad with a nonzero coverage mask and a bound target gives
+       exactly one drain, and the L2 fills a line only after the earlier
+       quads of that line have drained.
+     - ``fills`` run, the Murphi message model (planned)
+   * - DR-14
+     - An armed flag that stays set after a copy lets the core copy again
+       while the ring writes the next draw, so it samples a changing token
+       or shadow.
+     - serious
+     - A four-phase request and acknowledge gives one copy per request,
+       and the ring takes no byte after an arm until it sees the
+       acknowledge.
+     - ``draws`` and ``resets`` runs, sign-off crossing check (planned),
+       the Murphi message model (planned)
+   * - DR-15
+     - With one fill per quad, the only free bank slot of a pair is the
+       odd-cycle bank that the lane does not write, so fills to lines that
+       share bank bit 0 find no slot.
+     - moderate
+     - Fills take the free bank of a pair in odd cycles, with the
+       starvation guard. Full rate holds when successive lines alternate
+       bank bit 0.
+     - ``fills`` run, its fill rate figure (planned)

@@ -1,0 +1,654 @@
+Laurelwood-ROP specification
+============================
+
+Laurelwood-ROP is the render output merger of one slice of a GPU render
+backend. It takes 2x2 pixel quads from the shader export crossbar, blends
+each pixel against the destination color held in a four-bank color cache,
+writes the result back to the cache and sends the blended line to the
+neighboring L2 slice. The chip carries 48 slices. The block is one flat
+level, ``rop``, on ASAP7, clocked at 888 ps (1.126 GHz, above the required
+1.125 GHz). It holds about 50,000 standard cells and seven SRAM macros.
+
+What you can see at the ports and registers, including the formats and the
+blend arithmetic, is defined in the interface document (``interface.rst``).
+The rules for the chip around the block are in ``integration.rst``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Function
+   * - Quad input buffer
+     - Two-entry skid buffer on the quad port. It writes source 0, source 1
+       and the header of each quad into the 64-entry queue, and reads the
+       queue in order.
+   * - Target state
+     - Ring node and shadow state on ``ring_clk``, active state on ``clk``.
+       The shadow is copied into the active state at a draw token.
+   * - Scoreboard and bank arbiter
+     - In-order issue, in-flight line check, bank slots, fill scheduling,
+       drain credits and the drain buffer.
+   * - Read and write crossbars
+     - Bank words to the lanes, and the lanes and the fill port to the
+       banks.
+   * - Unpack and pack
+     - Packed format to FP16 per channel, and FP16 back to the packed
+       format with write mask and coverage.
+   * - Blend lanes
+     - ``LANES`` lanes of four channel datapaths each. A lane takes one
+       pixel a clock and gives its result 10 clocks later
+       (``LANE_LATENCY``).
+
+The per-target state is held in flops, about 800 bits for the shadow and as
+many for the active copy. The memories are macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 14 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Holds
+   * - ``u_cache_bank0`` to ``u_cache_bank3``
+     - fakeram_256x128, single port
+     - 16.72 x 84
+     - destination lines, two pixels a word
+   * - ``u_source0_buffer``, ``u_source1_buffer``
+     - fakeram7_64x256, single port
+     - 33.25 x 46.8
+     - source 0 and source 1 of the queue, one quad a word
+   * - ``u_header_buffer``
+     - fakeregfile_64x64, one read and one write port, both on ``clk``
+     - 8.36 x 28
+     - queue headers, 48 of 64 bits used
+
+Every macro sits behind a wrapper with the kit's pin names. The kit's own
+fakeram model ORs a write into the old word, so simulation uses the
+project's models in ``memory/``, which overwrite the word and return the old
+data when a read and a write meet at one address.
+
+Pipeline
+--------
+
+Issue
+~~~~~
+
+Cycle n is the clock period after rising edge n. An SRAM access presented
+in cycle n is captured at edge n+1, and its read data, valid in cycle n+1,
+goes straight into a register through at most a 3:1 multiplexer.
+
+The scoreboard issues quads in the order that they were accepted, at most
+one in each even cycle. A phase bit that toggles every clock from reset
+marks the even cycles, and the lanes take quads in turn. A lane blends the
+four pixels of its quad one a clock, so with two lanes a quad issues every
+two clocks and the block completes two pixel-target blends a clock. A quad
+bound to N targets arrives as N quads and takes 2N clocks.
+
+The head quad issues in an even cycle when all of these hold:
+
+- Its header is in the head register. The header buffer is read ahead
+  into that register, so issues can follow every two clocks.
+- The active state is valid and carries the quad's token.
+- No quad of its line is in flight, and no accepted fill of its line is
+  waiting or being written.
+- A drain credit is free.
+- The fill starvation guard is not holding issue.
+- No shadow copy takes place in that cycle.
+
+A quad with a zero coverage mask, or whose target is not bound, is dropped
+as soon as its token is active. It uses the issue slot but takes no lane,
+credit or drain. For any other quad the state of its target is registered
+at issue, together with the dual-source flag (the quad's target is 0 and
+target 0 is the only bound target), and then moved into the lane's own state
+register, which the lane reads while the quad's pixels enter. Stages after
+issue never stall.
+
+For a quad issued in cycle t:
+
+======== ===============================================================
+Cycle    Event
+======== ===============================================================
+t        word 0 read presented, both source buffers read at the queue head
+t+2      word 0 in the lane input register, pixel 0 enters the lane,
+         word 1 read presented
+t+3      pixel 1 enters the lane
+t+4      word 1 in the lane input register, pixel 2 enters the lane
+t+5      pixel 3 enters the lane
+t+12     pixel 0 result in the lane output register
+t+13     word 0 write presented, with pixel 0 held for one clock
+t+15     word 1 write presented, last cycle of the line in flight
+t+16     drain entry complete
+t+17     line in the drain output register, at the earliest
+t+18     drain credit back at the issue stage
+======== ===============================================================
+
+Because t is even and the read-to-write offset is odd, both reads fall in
+even cycles and both writes in odd ones. The queue follows the same split.
+It is written in odd cycles and read in even ones.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Word 0 of a line (pixels 0 and 1) at header bank b and line l is stored in
+physical bank {0, b[0]}, and word 1 (pixels 2 and 3) in {1, b[0]}, both at
+word address {b[1], l}. Word 0 therefore always uses bank 0 or 1, and word 1
+bank 2 or 3.
+
+In an even cycle the pair of banks 0 and 1 sees at most the word-0 read of
+the quad that issues then, and the pair 2 and 3 at most the word-1 read of
+the quad issued two clocks before. In an odd cycle each pair sees at most
+one write, from the quads issued 13 and 15 clocks before. Each pair takes at
+most one quad access a cycle, so two quads never need one single-port bank
+in the same cycle, and any sequence of header banks runs at the full rate.
+
+In-flight lines
+~~~~~~~~~~~~~~~
+
+A line ({bank, line}) is in flight from the issue of its quad (t) through its
+word-1 write (t+15). A quad waits at issue while its line is in flight. A
+bank word holds two pixels and is written whole, so a second quad that read
+the word before the first one's write would put back the stale pixel. Two
+quads in a row to one line therefore issue 16 clocks apart.
+
+Fills
+~~~~~
+
+A fill lands in a two-entry skid buffer with a registered ``fill_ready``. It
+is ordered at its handshake. From then on its line counts as in flight until
+both of its words are written, so every quad of that line that issues later
+reads the fill's data.
+
+The oldest fill is scheduled alone. Its word 0 (bits [127:0]) goes to bank
+{0, f[0]} and its word 1 (bits [255:128]) to bank {1, f[0]}, both at address
+{f[1], line}, where f is the fill's bank. A word may be written in an odd
+cycle in which no lane writes that bank, once no quad of the fill's line is
+in flight. The two words are written independently, and the fill leaves the
+buffer when both are written. Fills write only in odd cycles, where they
+compete only with lane writes, which are known from the quads issued 13 and
+15 clocks before. The fill scheduler then never waits for the issue
+decision of the same cycle.
+
+If the fill is still not written 8 cycles after it became free to write,
+the starvation guard holds issue until it is.
+
+Drains
+~~~~~~
+
+Each issued quad reserves a drain buffer entry, in issue order, by taking a
+credit. The lane writes word 0 into the entry at t+13 and word 1 at t+15.
+The drain output registers (``drain_valid``, ``drain_addr``, ``drain_data``)
+load the oldest complete entry when ``drain_ready`` is high or
+``drain_valid`` is low, and that load enable is the only logic between the
+``drain_ready`` pin and the registers. The credit returns when the entry
+moves into the output registers. ``drain_data`` is {word 1, word 0} exactly
+as written to the banks. While ``drain_ready`` is low the lanes keep writing
+into the buffer, and issue stops only when the credits run out, so drain
+backpressure reaches the issue stage alone.
+
+Sizes and margins
+-----------------
+
+Lanes and source buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each source buffer is single port, and every quad needs one write and one
+read of each. One quad every two clocks uses every slot, and this bounds
+the sustained rate whatever the number of lanes.
+
+====== ========================== =======================================
+LANES  Lane capacity (blends/clk) Sustained rate (blends/clk)
+====== ========================== =======================================
+1      1                          1, below the required 2
+2      2                          2
+3      3                          2, bound by the source buffers
+====== ========================== =======================================
+
+With issue on even cycles only, a third lane would sit idle one cycle in
+three and add area without rate. ``LANES`` is planned at 2. The first
+synthesis counts cells at 1, 2 and 3, and you find the counts in the run
+records.
+
+Read-to-write latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A word is written 13 clocks after its read: two clocks from the read to the
+lane input register, 10 through the lane and one to gather the word's second
+pixel. The requirement allows 14. An offset of 14 would also be within the
+limit, but it is even and would put reads and writes in the same cycles,
+which the bank mapping above cannot serve at the full rate.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+A line stays in flight over eight issue slots, so at most eight quads are
+in flight at once. The scoreboard compares the head quad's line with eight
+in-flight entries and with the two entries of the fill buffer.
+
+Drain buffer
+~~~~~~~~~~~~
+
+A quad takes its credit at issue (t) and the credit is back at the issue
+stage at t+18, after the word-1 write (t+15), the complete entry (t+16) and
+the output register (t+17). Nine quads issue in those 18 clocks (t to
+t+16), and the quad at t+18 can only use the first credit if that credit
+is spent in the cycle that it returns. Nine entries are therefore the bare
+loop. The buffer has 10 (``DRAIN_FIFO_DEPTH``), so the credit return can
+take one more register stage without costing rate. With eight entries the
+rate would fall to 8 quads in 18 clocks, 1.78 blends a clock.
+
+Fill bound
+~~~~~~~~~~
+
+A fill is written within 48 clocks of reaching the head of the fill buffer.
+At most one quad of its line can be in flight when it arrives, because later
+quads of that line wait for the fill.
+
+=================================================== ======
+Step                                                Clocks
+=================================================== ======
+quad of the same line still in flight               16
+free slots sought before the guard acts             8
+guard reaches the next issue slot                   2
+quads already issued finish their writes            15
+next odd cycle for the fill's own write             2
+total                                               43
+=================================================== ======
+
+The remaining 5 clocks cover the registers in the fill's control path.
+
+Fill rate
+~~~~~~~~~
+
+Over two clocks, each pair of banks has four bank slots:
+
+======= ===== ================ ============================================
+Cycle   Slots Used by the quad Left for a fill
+======= ===== ================ ============================================
+even    2     one read         none, fills write in odd cycles only
+odd     2     one write        one, the bank of the pair that the lane
+                               does not write
+======= ===== ================ ============================================
+
+A fill needs one word in each pair, so one fill per quad fits exactly when
+the fill's bank bit 0 differs from that of the quad that writes the pair in
+the same cycle. This holds when successive lines alternate bank bit 0. When
+the lines share bank bit 0, a fill finds no free slot while quads stream,
+and the guard holds issue to write it. The testbench's ``fills`` run
+drives one fill per quad and measures the rate.
+
+Draw switch
+~~~~~~~~~~~
+
+Each lane keeps the state of its own quad, so a draw switch does not wait
+for the lanes to empty. When the arm is already waiting in the shadow as
+the first quad of the new draw reaches the head, the core copies the shadow
+in one clock in which nothing issues. The switch then costs at most one
+issue slot, and a draw of 64 quads a slice takes 130 clocks instead of 128
+(1.97 blends a clock). When the arm comes later, the quad waits up to one
+ring clock for the request after the arm's last byte, and two to three core
+clocks for the synchronizer.
+
+Queue
+~~~~~
+
+The queue has 64 entries, one quad a word in each source buffer and one
+header a word in the header buffer. At the full rate it holds 128 clocks
+of input. A quad that waits for a fill of its line waits at most the fill
+bound, in which 24 quads can arrive. The queue takes such a stall with 40
+entries to spare, and these ride out short drain stalls and a late arm.
+
+Configuration ring
+------------------
+
+The ring carries broadcast packets, one byte a ring clock. The ring node
+lands ``ring_in`` in a two-entry skid buffer with a registered
+``ring_in_ready``. A byte leaves it when the parser is not holding and the
+forward buffer has room. It is then decoded and pushed into the two-entry
+forward buffer, whose head is the ``ring_out`` register. The ``ring_out``
+registers load when ``ring_out_ready`` is high or ``ring_out_valid`` is low,
+which is the only logic between that pin and the registers. A write packet
+stores its data byte in the shadow, and an arm packet stores the draw token.
+
+The copy from the shadow into the active state crosses from ``ring_clk`` to
+``clk`` with a four-phase request and acknowledge:
+
+1. After the last byte of an arm, the node waits until its synchronized
+   acknowledge is low, raises ``arm_request`` and takes no further byte.
+2. The core synchronizes ``arm_request``. When the synchronized request is
+   high, ``arm_acknowledge`` is low and a copy condition holds, it loads the
+   whole active state and token from the shadow in one clock, sets
+   ``active_valid`` and raises ``arm_acknowledge``.
+3. When the node sees the synchronized acknowledge, it drops
+   ``arm_request`` and takes ring bytes again.
+4. When the core sees the request low, it drops ``arm_acknowledge``.
+
+The shadow is static from the last arm byte until step 3, and the core reads
+it only in the clock of step 2. The acknowledge stays high until the request
+has fallen, so each request gives exactly one copy.
+
+The core copies when either of these holds:
+
+- The active state is valid and the shadow token equals the active token.
+  The copy is made at once, between two issues.
+- The head quad's token equals the shadow token and is not the active
+  token.
+
+============================ ===================== ==========================
+Crossing                     Direction             Scheme
+============================ ===================== ==========================
+``arm_request``              ``ring_clk`` to core  two-flop synchronizer
+                                                   (``rop_sync``)
+``arm_acknowledge``          core to ``ring_clk``  two-flop synchronizer
+                                                   (``rop_sync``)
+shadow state and token       ``ring_clk`` to core  held data, loaded by the
+                                                   synchronized request
+============================ ===================== ==========================
+
+Special cases
+-------------
+
+Dropped quads and dual source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A quad with a zero coverage mask or an unbound target changes no pixel and
+gives no drain. The export crossbar sends one to every slice that has no
+pixels of a draw, so that each slice reaches the new token and copies its
+shadow. Source 1 factors read as zero unless the dual-source flag is set.
+
+Arm of the active token
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the active state is not valid, so even a first draw on
+token 0 waits for its arm. An arm that repeats the active token is copied
+at once rather than waiting for a quad of a new token, which would never
+come. Which quads see that new state is not defined.
+
+Resets
+~~~~~~
+
+Each reset is registered once at the block edge, and the registered reset
+(``rst_q``) is the synchronous reset of its domain. Every clock gate over
+flops that have a reset is also enabled while ``rst_q`` is asserted, so
+flops in an idle stage are reset too. Data-path registers have no reset.
+Every valid, pointer, counter, state and handshake register has one.
+
+A core reset alone clears ``active_valid`` and sets ``arm_acknowledge`` to
+the synchronized request. An open arm is thereby released without a copy,
+and the ring moves on.
+
+A ring reset alone clears ``arm_request`` in its first cycle and the shadow
+fields and token one ring clock later. The core may still copy until its
+synchronizer shows the request low, at most three core clocks (2.66 ns),
+and the shadow stays whole for the 4 ns ring clock, so no copy reads a
+partly cleared shadow. A reset of four ring clocks outlasts the core's
+synchronizer, so the core has dropped its acknowledge before the node
+leaves reset.
+
+Clocks and modes
+----------------
+
+===== ========= ======== ========== ===========================
+Mode  scan_en   clk      ring_clk   Use
+===== ========= ======== ========== ===========================
+func  0         888 ps   4 ns       functional
+shift 1         10 ns    10 ns      scan shift
+===== ========= ======== ========== ===========================
+
+The modes are set by case analysis on ``scan_en``. The two clocks are
+asynchronous. Clock uncertainty is 27 ps for setup and 8 ps for hold, on
+every clock in both modes. Setup is signed off at SS (0.63 V, 100 C) with
+5% OCV, and hold at SS and FF. The SRAMs have typical views only, so they
+carry a 10% derate at every corner, and every SRAM figure is an estimate.
+
+Port budgets
+------------
+
+Each external delay counts from the mean clock arrival at the block's
+registers, so the clock tree must keep the port registers close to that
+mean. The budget left inside is the period less the external delay and the
+setup uncertainty.
+
+=================================== ============ ========== ============
+Ports                               Clock        External   Left inside
+=================================== ============ ========== ============
+``quad_*``                          ``clk``      470 ps     391 ps
+``fill_*``, ``drain_*``             ``clk``      330 ps     531 ps
+``ring_in_*``, ``ring_out_*``       ``ring_clk`` 1.6 ns     2.373 ns
+=================================== ============ ========== ============
+
+Every input is driven by a BUFx4 (RVT) and every output drives 5 fF. The
+tightest inside path is ``drain_ready`` to the clock-gate enables of the 269
+drain output flops (data, address and valid). The quad budget is spent
+mostly on the wire from the west edge past the source buffers to the input
+registers.
+
+Clock plan
+----------
+
+``clk`` gets one tree, with the SRAM clock pins on the same tree as the
+registers, because every read goes straight into a register. ``ring_clk``
+gets a small tree of its own along the south edge.
+
+Clock gates are ICGx4 or ICGx5 cells behind the ``rop_clock_gate`` wrapper,
+each serving about 40 flops, placed next to their flops, with the test
+enable on ``scan_en``. At least 90% of the flops sit behind a gate. Enables
+come from registered stage-valid signals, from the port valid at the input
+registers, and from ``rst_q`` during reset. The drain and ring output
+registers are the exception, with ready or not valid as their enable.
+Operand registers of idle or masked channels are gated and hold, which
+isolates them without adding logic between read and write.
+
+The gate size is set by idle power. At about 15,000 flops (estimate), ICGx1
+gates would be needed every 11 flops to meet the clock-pin slew, about 1,230
+gates whose clock pins switch even when disabled. Those pins alone would
+take about a third of idle power. Gates of 40 flops need about 340.
+
+Power plan
+----------
+
+The standard cells are fed by M1 and M2 rails, with vertical and horizontal
+straps up to M7. M8 and M9 form a mesh that carries power alone, and signal
+routing stays on M1 to M7. Each supply net is fed at bump points on its M9
+straps, every 50 um in both directions, and its static drop must stay
+within 3% of the supply.
+
+The grid is sized for the SRAMs' Liberty power. Each SRAM clock pin costs
+1.345 pJ an edge, or 3.03 mW at the full clock, and the eight clock pins
+(the header buffer has two) come to about 24 mW, against the 18 mW taken
+for IR analysis (3 mW a bank, 2 mW a buffer). Where a macro's Liberty power
+at the workload falls below its figure, ``macro_mw`` adds the difference.
+
+Floorplan
+---------
+
+The outline follows from the first synthesis and is fixed at RTL freeze:
+
+- core area = (cell area of the scan-inserted netlist + 8,964 um2) / 0.54
+- core width = sqrt(core area / 1.5), core height = 1.5 x core width
+
+The macros take 8,964 um2 (four banks 5,618, two source buffers 3,112,
+header buffer 234). You find the measured cell area and outline in the run
+records. The two banks of a column stand 168 um tall, which any cell area
+above about 2,000 um2 accommodates.
+
+The monitor keep-out is 24 x 24 um, its west side 40 um from the west edge
+and its center at mid-height. It is a placement blockage and a routing
+blockage for signals on M1 to M5. M6 and M7 may pass over it.
+
+Data flows from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_source0_buffer``
+     - near the west edge, above the keep-out
+     - MY, pins east
+   * - ``u_source1_buffer``
+     - near the west edge, below the keep-out
+     - R180, pins east
+   * - ``u_header_buffer``
+     - beside the keep-out, scoreboard east of it
+     - MY or R180, pins east
+   * - ``u_cache_bank0`` to ``u_cache_bank3``
+     - two columns of two on the east side
+     - outer column R0 or MX, inner column MY or R180, pins facing a
+       shared channel
+
+The kit's macros have their pins on horizontal M4 stubs along one vertical
+edge, read data lowest. Upper macros therefore use R0 or MY and lower ones
+MX or R180, so that read pins face mid-height. The input registers sit
+between the source buffer pins and the lanes, and the lanes and active state
+fill the center. The bank channel holds the bank registers and crossbar
+ends. The fill and drain registers and the drain buffer sit along the east
+edge, and the ring node and shadow state along the south edge.
+
+===== =================================================================
+Edge  Pins
+===== =================================================================
+west  ``quad_color[255:0]`` in the upper part, ``quad_color[511:256]`` in
+      the lower part, ``quad_header``, ``quad_valid`` and ``quad_ready``
+      beside the keep-out, routed over it on M6 and M7
+east  ``fill_*``, ``drain_*``
+south ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+north ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+===== =================================================================
+
+Scan
+----
+
+Scan is full, with synchronous resets. Every flop becomes a scan flop after
+the floorplan. Each chain holds flops of one clock domain, so no chain
+crosses between the clocks: chains 0 to 6 on ``clk`` and chain 7 on
+``ring_clk``. The chains are stitched by location after global placement.
+In shift mode ``scan_en`` opens every clock gate through its test enable,
+and ``scan_en`` gets its own buffer tree. Chain lengths are in the run
+records.
+
+Power workloads and targets
+---------------------------
+
+======== ================================================ ==============
+Workload Definition                                       Testbench run
+======== ================================================ ==============
+idle     reset released, clocks running, no traffic       ``idle``
+partial  one target bound, blending on, quads at a        ``partial``
+         quarter of the full rate
+full     quads at the full rate, blending on              ``workload``
+======== ================================================ ==============
+
+Standard-cell power for each workload comes from routed parasitics and the
+run's activity. The ratios are reported at SS with TT alongside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Clock uncertainty, setup and hold
+     - `Clocks and modes`_
+     - sign-off timing
+   * - Port budgets
+     - `Port budgets`_
+     - sign-off timing
+   * - Vt mix
+     - SLVT at most 32% of cells
+     - project script on the final netlist
+   * - Outline, keep-out and pin edges
+     - `Floorplan`_
+     - project floorplan check
+   * - Layers
+     - `Power plan`_
+     - sign-off routing and the floorplan check
+   * - Static IR drop
+     - `Power plan`_
+     - sign-off IR
+   * - Clock gating
+     - `Clock plan`_
+     - project script on the final netlist
+   * - Idle power
+     - at most 15% of full load
+     - project power ratio script
+   * - Partial-load power
+     - at most 40% of full load
+     - project power ratio script
+   * - Throughput
+     - two blends a clock (`Issue`_)
+     - ``workload`` run, as a sign-off goal
+
+Verification
+------------
+
+The testbench checks every drain against the reference model and runs
+these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Traffic
+     - Shows
+   * - ``workload``
+     - one target, blending on, quads at the full rate on random banks
+     - ``FIGURE blends_per_clock`` of at least 2.0 over the sustained
+       window, full-load activity
+   * - ``one_bank``
+     - as ``workload``, every quad on one header bank
+     - ``FIGURE one_bank_blends_per_clock`` of at least 2.0
+   * - ``idle``
+     - no traffic after reset
+     - idle activity
+   * - ``partial``
+     - one target, blending on, quads at a quarter of the full rate
+     - partial-load activity
+   * - ``resets``
+     - first draw on token 0, each reset alone in mid-traffic, a ring
+       reset inside a packet and with an arm open, the active token armed
+       again after a ring reset alone, transfers offered in the first cycle
+       after each reset
+     - the outcomes of each reset in the interface document
+   * - ``backpressure``
+     - ``drain_ready`` and ``ring_out_ready`` toggled at random every
+       clock, then the full rate with ``drain_ready`` low one clock in 16
+     - no drain line or ring byte lost or repeated,
+       ``FIGURE backpressure_blends_per_clock`` of at least 2.0
+   * - ``fills``
+     - fills behind queued quads of their line and racing a quad in
+       flight, fills under a full-rate stream on their banks, one fill per
+       quad
+     - fill order, ``FIGURE fill_wait_worst_clocks`` within the fill bound,
+       the fill rate
+   * - ``draws``
+     - draws of 64 quads at the full rate with each arm sent during the
+       draw before, short draws on several targets
+     - ``FIGURE draw_switch_clocks``
+   * - ``specials``
+     - each special-value rule of the blend in every format
+     - the model's pixels
+   * - ``random1`` to ``random3``
+     - random draws, fills, line reuse and stalls
+     - the model's pixels
+
+The project's own scripts add a scan shift simulation through every chain
+and a short four-state simulation in which no control output is unknown
+after reset.
+
+The order of quads, fills, write-backs and state switches on one line is
+model-checked in Murphi (``make model``), in two models at the smallest
+size at which requests collide. One covers the messages, with any message
+that a state does not expect as an error. The other steps the issue and
+write-back pipeline cycle by cycle, with its in-flight table, bank slots,
+fill scheduler and drain credits and only the stalls stated above. Both
+check ownership, data, order and deadlock, and each counterexample becomes
+a testbench case. No model result is recorded yet.
