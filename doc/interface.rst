@@ -262,8 +262,17 @@ kept in the inputs and the result. Special values follow IEEE 754:
 - An exact zero sum is -0 only when both products are -0 (after the sign of
   the operation), and +0 otherwise. A nonzero sum that rounds to zero keeps
   its sign.
-- Minimum and maximum give 0x7E00 if either input is NaN, and take -0 as
-  less than +0.
+- Minimum and maximum give 0x7E00 if either input is NaN, take -0 as
+  less than +0, and otherwise return the chosen input's bits unchanged.
+- The zero factor, codes 19 to 31 and a source 1 factor that is not allowed
+  (the one-minus forms included) are +0, so an infinite or NaN operand
+  times such a factor gives NaN. Source alpha saturate orders -0 below +0,
+  as minimum does.
+- Only the operands that a channel uses can make its result NaN. A NaN in
+  an unused constant, source 1 or destination alpha has no effect.
+- In an R11G11B10 pack, NaN is tested before the sign, so a negative NaN
+  packs as NaN, and a value halfway between the largest finite value and
+  the next power of two rounds to infinity.
 
 Resets
 ------
