@@ -281,8 +281,9 @@ A core reset (``rst_n``) alone empties the quad queue, the fill buffer,
 the blend pipeline and the drain buffer. Transfers that had completed on
 ``quad``, ``fill`` or ``drain`` before the reset are lost unless they had
 drained. The active state becomes invalid, so no quad issues until the ring
-arms a token again. An arm that was waiting for the core is released without
-a copy. Cache lines that had a quad or a fill in progress at the reset hold
+arms a token again. An arm that was waiting for the core, or that reaches
+it within three core clocks after the reset ends, is released without a
+copy. Cache lines that had a quad or a fill in progress at the reset hold
 undefined data until they are filled again. Other lines keep their data.
 After power-up every line is undefined, so the L2 must fill a line before
 the first quad that uses it.
