@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Idle and partial-load power against full load"""
+
+import argparse
+import re
+import sys
+
+MAX_IDLE_PCT = 15.0
+MAX_PARTIAL_PCT = 40.0
+
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+HEADER = re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total\s*$")
+UNITS = re.compile(r"^\s*Power\s+Power\s+Power\s+Power \(Watts\)\s*$")
+RULE = re.compile(r"^-{20,}\s*$")
+ROW = re.compile(rf"^(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})%\s*$")
+SHARES = re.compile(rf"^\s*({NUMBER})%\s+({NUMBER})%\s+({NUMBER})%\s*$")
+
+# Rows are printed to three significant digits by default
+SUM_TOLERANCE = 0.01
+
+
+class ReportError(Exception):
+    pass
+
+
+def log(text):
+    print(f"power_ratios: {text}", flush=True)
+
+
+def parse_row(line, line_number, name):
+    match = ROW.match(line)
+    if not match or match.group(1) != name:
+        raise ReportError(f"line {line_number}: expected the {name} row, got {line.strip()[:70]!r}")
+    internal, switching, leakage, total = (float(match.group(index)) for index in range(2, 6))
+    if min(internal, switching, leakage, total) < 0:
+        raise ReportError(f"line {line_number}: negative power in the {name} row")
+    if abs(internal + switching + leakage - total) > SUM_TOLERANCE * max(total, 1e-12) + 1e-12:
+        raise ReportError(f"line {line_number}: the {name} row does not add up")
+    return total
+
+
+def read_report(path):
+    """Return the power of each group in mW from one report_power table"""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    starts = [index for index, line in enumerate(lines) if HEADER.match(line)]
+    if not starts:
+        raise ReportError("no report_power table")
+    if len(starts) > 1:
+        raise ReportError(f"{len(starts)} report_power tables; give each corner a file of its own")
+
+    # Header, units and rule
+    index = starts[0]
+    expected = [(UNITS, "the units line '(Watts)'"), (RULE, "a rule")]
+    for pattern, what in expected:
+        index += 1
+        if index >= len(lines) or not pattern.match(lines[index]):
+            raise ReportError(f"line {index + 1}: expected {what}")
+
+    # One row a group, in the order that report_power prints them
+    watts = {}
+    for name in GROUPS:
+        index += 1
+        if index >= len(lines):
+            raise ReportError(f"table ends before the {name} row")
+        watts[name] = parse_row(lines[index], index + 1, name)
+
+    index += 1
+    if index >= len(lines) or not RULE.match(lines[index]):
+        raise ReportError(f"line {index + 1}: expected a rule after the Pad row")
+    index += 1
+    if index >= len(lines):
+        raise ReportError("table ends before the Total row")
+    total = parse_row(lines[index], index + 1, "Total")
+    index += 1
+    if index >= len(lines) or not SHARES.match(lines[index]):
+        raise ReportError(f"line {index + 1}: expected the shares line under Total")
+
+    if abs(sum(watts.values()) - total) > SUM_TOLERANCE * max(total, 1e-12) + 1e-12:
+        raise ReportError(f"the groups add up to {sum(watts.values()):.4g} W, not the Total of {total:.4g} W")
+    return {name: 1000.0 * value for name, value in watts.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Standard-cell power ratios from three report_power tables")
+    parser.add_argument("--idle", required=True, help="report of the idle run")
+    parser.add_argument("--partial", required=True, help="report of the partial-load run")
+    parser.add_argument("--full", required=True, help="report of the full-load run")
+    arguments = parser.parse_args()
+
+    # Read the three reports
+    cell_mw = {}
+    for load in ("idle", "partial", "full"):
+        path = getattr(arguments, load)
+        try:
+            groups = read_report(path)
+        except FileNotFoundError:
+            log(f"FAIL no such file {path}")
+            return 1
+        except (ReportError, UnicodeDecodeError, OSError) as error:
+            log(f"FAIL cannot read the {load} report {path}: {error}")
+            return 1
+        cell_mw[load] = sum(groups[name] for name in CELL_GROUPS)
+        log(f"{load:8s} standard cells {cell_mw[load]:9.4f} mW (sequential {groups['Sequential']:.4f}, "
+            f"combinational {groups['Combinational']:.4f}, clock {groups['Clock']:.4f}), "
+            f"macros {groups['Macro']:.4f} mW, from {path}")
+        if groups["Macro"] == 0.0:
+            log(f"note: the {load} report has no macro power; check that the SRAMs are not counted as cells")
+
+    if cell_mw["full"] <= 0.0:
+        log("FAIL the full-load report has no standard-cell power")
+        return 1
+
+    # Compare each ratio with its limit
+    verdicts = []
+    for load, limit in (("idle", MAX_IDLE_PCT), ("partial", MAX_PARTIAL_PCT)):
+        ratio = 100.0 * cell_mw[load] / cell_mw["full"]
+        passed = ratio <= limit
+        verdicts.append(passed)
+        log(f"{load}/full {ratio:.1f}% (limit {limit:.0f}%) {'pass' if passed else 'FAIL'}")
+
+    idle_pct = 100.0 * cell_mw["idle"] / cell_mw["full"]
+    partial_pct = 100.0 * cell_mw["partial"] / cell_mw["full"]
+    verdict = "PASS" if all(verdicts) else "FAIL"
+    log(f"{verdict} idle/full {idle_pct:.1f}% (limit {MAX_IDLE_PCT:.0f}%), "
+        f"partial/full {partial_pct:.1f}% (limit {MAX_PARTIAL_PCT:.0f}%)")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Target checks on known good and bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CASES=tests/cases/check_inputs
+cases=0
+wrong=0
+
+# Run one check and compare its verdict with the expected one
+expect() {
+  local verdict=$1 name=$2
+  shift 2
+  local output status last
+  cases=$((cases + 1))
+  output=$("$@" 2>&1)
+  status=$?
+  last=$(printf '%s\n' "$output" | grep -E '\b(PASS|FAIL)\b' | tail -1)
+  if { [ "$verdict" = PASS ] && [ $status -eq 0 ] && [[ "$last" == *PASS* ]]; } ||
+     { [ "$verdict" = FAIL ] && [ $status -ne 0 ] && [[ "$last" == *FAIL* ]]; }; then
+    echo "check-tests: ok    $name: $verdict as expected"
+    echo "check-tests:       $last"
+  else
+    wrong=$((wrong + 1))
+    echo "check-tests: WRONG $name: expected $verdict, got exit $status"
+    printf '%s\n' "$output" | tail -8 | sed 's/^/check-tests:       /'
+  fi
+}
+
+# Clock-gating coverage
+expect PASS "clock gating, netlist with 9 of 10 flops gated" \
+  python3 scripts/check_clock_gating.py $CASES/clock_gating/gated.v
+expect PASS "clock gating, the same design as a DEF" \
+  python3 scripts/check_clock_gating.py $CASES/clock_gating/gated.def
+expect FAIL "clock gating, netlist with 4 of 10 flops gated" \
+  python3 scripts/check_clock_gating.py $CASES/clock_gating/ungated.v
+expect FAIL "clock gating, netlist cut short" \
+  python3 scripts/check_clock_gating.py $CASES/clock_gating/truncated.v
+expect FAIL "clock gating, missing file" \
+  python3 scripts/check_clock_gating.py $CASES/clock_gating/missing.v
+
+# Vt mix
+expect PASS "Vt mix, DEF at 30% SLVT" \
+  python3 scripts/check_vt_mix.py $CASES/vt_mix/mixed.def
+expect PASS "Vt mix, netlist at 7% SLVT" \
+  python3 scripts/check_vt_mix.py $CASES/clock_gating/gated.v
+expect FAIL "Vt mix, DEF at 50% SLVT" \
+  python3 scripts/check_vt_mix.py $CASES/vt_mix/slvt_heavy.def
+expect FAIL "Vt mix, DEF cut short" \
+  python3 scripts/check_vt_mix.py $CASES/vt_mix/truncated.def
+
+# Power ratios
+POWER=$CASES/power
+expect PASS "power ratios, idle 10% and partial 36% of full" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.rpt --partial $POWER/partial.rpt --full $POWER/full.rpt
+expect FAIL "power ratios, idle 24% of full" \
+  python3 scripts/power_ratios.py --idle $POWER/idle_ungated.rpt --partial $POWER/partial.rpt --full $POWER/full.rpt
+expect FAIL "power ratios, idle report cut short" \
+  python3 scripts/power_ratios.py --idle $POWER/idle_truncated.rpt --partial $POWER/partial.rpt --full $POWER/full.rpt
+expect FAIL "power ratios, missing full-load report" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.rpt --partial $POWER/partial.rpt --full $POWER/missing.rpt
+
+# Four-state reset simulation
+expect FAIL "four-state, stand-in top with an unreset drain count" \
+  tools/four_state.sh $CASES/four_state/rop_unreset_count.sv
+expect PASS "four-state, the RTL of design.json" \
+  tools/four_state.sh
+
+if [ $wrong -eq 0 ]; then
+  echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
+else
+  echo "check-tests: FAIL $wrong of $cases cases gave the wrong verdict"
+  exit 1
+fi
