@@ -119,7 +119,8 @@ The target field of ``drain_addr`` is the target of the quad.
 
 A fill overwrites the whole line. It takes effect in the order of its
 handshake: every quad of that line that is issued after the fill was
-accepted reads the fill's data. A fill waits while a quad of its line is
+accepted reads the fill's data. A quad that issues in the same clock as the fill's
+handshake is ordered before the fill. A fill waits while a quad of its line is
 being blended. It is written within 48 clocks of reaching the head of the
 fill buffer, that wait included, and it reaches the head at once when no
 earlier fill is waiting.
