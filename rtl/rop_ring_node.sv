@@ -296,11 +296,18 @@ module rop_ring_node (
     .gated_clk(token_clock)
   );
 
+  // Write shadow bytes through constant slices. Yosys turns a variable
+  // part-select write into a select with a negative offset, which Verilator
+  // evaluates wrongly in the sign-off mutation runs.
   always_ff @(posedge token_clock) begin
     if (!shadow_reset_n) begin
       shadow_token <= '0;
     end else if (token_write) begin
-      shadow_token[{token_index, 3'b000} +: 8] <= parse_byte;
+      for (int index = 0; index < 4; index++) begin
+        if (token_index == 2'(index)) begin
+          shadow_token[8*index +: 8] <= parse_byte;
+        end
+      end
     end
   end
 
@@ -339,7 +346,11 @@ module rop_ring_node (
       if (!shadow_reset_n) begin
         color <= '0;
       end else if (color_write) begin
-        color[{write_offset[2:0], 3'b000} +: 8] <= parse_byte;
+        for (int index = 0; index < 8; index++) begin
+          if (write_offset[2:0] == 3'(index)) begin
+            color[8*index +: 8] <= parse_byte;
+          end
+        end
       end
     end
 
