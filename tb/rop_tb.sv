@@ -28,6 +28,7 @@ module rop_tb;
   localparam int FLAG_CALIBRATE = 2;
   localparam int FLAG_FILL_PROBE = 3;
   localparam int FLAG_STREAM_PROBE = 4;
+  localparam int FLAG_PACED = 5;
 
   // Control kinds
   localparam int CTRL_RESET = 1;
@@ -371,6 +372,10 @@ module rop_tb;
     end
     if (expect_rec[16 + FLAG_STREAM_PROBE]) begin
       check_stream_probe(int'(expect_rec[79:64]), quad_index);
+    end
+    if (expect_rec[16 + FLAG_PACED] && drain_index > 0 && cycle - drain_time[drain_index - 1] > 2) begin
+      fail($sformatf("quad %0d drained %0d clocks after the drain before it, in a stream that must run at the full rate",
+                     quad_index, cycle - drain_time[drain_index - 1]));
     end
     if (expect_rec[16 + FLAG_DRAW_START] && drain_index > 0) begin
       longint cost;

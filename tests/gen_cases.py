@@ -23,6 +23,7 @@ FLAG_DRAW_START = 1 << 1
 FLAG_CALIBRATE = 1 << 2
 FLAG_FILL_PROBE = 1 << 3
 FLAG_STREAM_PROBE = 1 << 4
+FLAG_PACED = 1 << 5
 
 CONTROL_RESET = 1
 CONTROL_READY_MODE = 2
@@ -444,6 +445,39 @@ class LinePicker:
         return index >> 7, index & 127
 
 
+# Arithmetic corners as (source 0, source 1, destination) of one channel
+
+def rounding_corners():
+    """Operands for source 0 x source 1 + destination that only exact rounding gets right."""
+    corners = []
+
+    # Break a tie with a destination 32 to 39 binades below the product. The source times
+    # 1.5 lies exactly halfway between two FP16 values, rounding to even downward for low = 3.
+    for low in (1, 3):
+        for exponent in range(8, 16):
+            source = (15 + exponent) << 10 | low
+            for destination in (0x0001, 0x8001, 0x0000, 0x8000):
+                corners.append((source, 0x3E00, destination))
+
+    # Put a zero product above a small destination of either sign
+    for source in (0x0000, 0x8000):
+        for factor in (0x7BFF, 0x7800):
+            for destination in (0x8C00, 0x0C00, 0x83FF, 0x03FF, 0x8001, 0x0001):
+                corners.append((source, factor, destination))
+    return corners
+
+
+def comparison_corners():
+    """Minimum and maximum operands whose magnitudes differ in one low bit."""
+    corners = [(0x0000, 0, 0x8000), (0x8000, 0, 0x0000)]
+    for base, step in ((0xBC00, 1), (0x3C00, 1), (0xBBFF, -1), (0x3BFF, -1)):
+        for bit in range(10):
+            near = base + step * (1 << bit)
+            corners.append((base, 0, near))
+            corners.append((near, 0, base))
+    return corners
+
+
 # Shared phases
 
 def fill_lines(case, lines, fmt=None, **deps):
@@ -465,6 +499,27 @@ def measure(case, figure, first, last, warmup=150, cooldown=50):
     end = last - 1 - cooldown
     case.figure = FIGURES[figure]
     case.window = (start, end, 4 * (end - start))
+
+
+def corner_quads(case, corners, token, line_order):
+    """Blend every corner in every channel of target 0, which holds RGBA16 float."""
+    rm = case.rm
+    padded = corners + [corners[-1]] * (-len(corners) % 16)
+
+    # Rotate each corner through the four channels
+    for rotation in range(4):
+        for first in range(0, len(padded), 16):
+            group = padded[first:first + 16]
+            pixels = [[group[4 * pixel + (channel + rotation) % 4] for channel in range(4)] for pixel in range(4)]
+            color = rm.make_color([[corner[0] for corner in pixel] for pixel in pixels],
+                                  [[corner[1] for corner in pixel] for pixel in pixels])
+            data = rm.join_line([rm.join_fp16x4([corner[2] for corner in pixel]) for pixel in pixels])
+
+            # Send each quad twice, since consecutive quads go to different blend lanes
+            for _ in range(2):
+                index = next(line_order)
+                case.fill(index >> 7, index & 127, data)
+                case.quad(0, 15, index >> 7, index & 127, token, color)
 
 
 ALL_LINES = range(512)
@@ -609,6 +664,27 @@ def case_fills(rm, name, seed):
         index = rng.choice(hot)
         case.fill(index >> 7, index & 127, random_line(rng, 3))
         case.quad(rng.choice([0, 0, 1]), rng.randrange(1, 16), index >> 7, index & 127, 0, plain_color(rm, rng))
+
+    # Fills under a full-rate stream on the other two banks. Those quads leave the fill a free slot in
+    # every odd cycle, so every drain from well before the fill to the probe must keep the full rate.
+    for probe in range(8):
+        low_bit = probe & 1
+        target_bank = low_bit | (probe & 2)
+        target_line = 110 + probe
+        stream_lines = [index for index in lines if (index >> 7) & 1 != low_bit]
+        picker = LinePicker(rng, stream_lines, 24)
+        settled = case.settle()
+        for count in range(48):
+            if count == 20:
+                fill_index = case.fill(target_bank, target_line, random_line(rng, 3), quads=len(case.quads))
+            bank, line = picker.next()
+            case.quad(0, 15, bank, line, 0, plain_color(rm, rng), gap=1, drains=settled if count == 0 else 0,
+                      flags=FLAG_PACED if count >= 8 else 0)
+        case.quad(0, 15, target_bank, target_line, 0, plain_color(rm, rng), gap=1,
+                  flags=FLAG_STREAM_PROBE | FLAG_PACED, fill_index=fill_index)
+        for _ in range(6):
+            bank, line = picker.next()
+            case.quad(0, 15, bank, line, 0, plain_color(rm, rng), gap=1, flags=FLAG_PACED)
     return case
 
 
@@ -657,6 +733,22 @@ def case_draws(rm, name, seed):
             bank, line = picker.next()
             case.quad(rng.randrange(8), rng.randrange(16), bank, line, token, special_color(rm, rng),
                       gap=rng.choice([0, 0, 2]))
+
+    # Change only the constant color of each target, which must leave its setup bytes as they were
+    first = alpha_blend_state(rm, fmt=0)
+    first.update(color_src_factor=rm.BF_CONSTANT_COLOR, color_dst_factor=rm.BF_INV_CONSTANT_COLOR,
+                 alpha_src_factor=rm.BF_CONSTANT_ALPHA)
+    second = dict(first, constant_color=0x3800_2E66_3555_3A66)
+    for target in range(8):
+        for state in (first, second):
+            token = (token + 1) & 0xFFFFFFFF
+            states = {other: unbound_state(rm) for other in range(8)
+                      if other != target and case.shadow_image[other]["bound"]}
+            states[target] = state
+            case.draw(token, states)
+            for _ in range(2):
+                bank, line = picker.next()
+                case.quad(target, 15, bank, line, token, plain_color(rm, rng))
     return case
 
 
@@ -732,6 +824,22 @@ def case_specials(rm, name, seed):
                                   [[special_fp16(rng) if rng.random() < 0.3 else unorm_fp16(rm, rng)
                                     for _ in range(4)] for _ in range(4)])
             case.quad(used, 15, bank, line, token, color)
+
+    # Rounding and comparison corners, with source 1 as the source factor
+    line_order = iter(rng.sample(lines, len(lines)))
+    corner_state = rm.default_state()
+    corner_state.update(format=3, blend_enable=1, bound=1, write_mask=15,
+                        color_op=rm.BOP_ADD, color_src_factor=rm.BF_SRC1_COLOR, color_dst_factor=rm.BF_ONE,
+                        alpha_op=rm.BOP_ADD, alpha_src_factor=rm.BF_SRC1_COLOR, alpha_dst_factor=rm.BF_ONE)
+    steps = [(corner_state, rounding_corners())]
+    for color_op, alpha_op in ((rm.BOP_MIN, rm.BOP_MAX), (rm.BOP_MAX, rm.BOP_MIN)):
+        steps.append((dict(corner_state, color_op=color_op, alpha_op=alpha_op), comparison_corners()))
+    for state, corners in steps:
+        token += 1
+        targets = {target: unbound_state(rm) for target in range(1, 8) if case.shadow_image[target]["bound"]}
+        targets[0] = state
+        case.draw(token, targets)
+        corner_quads(case, corners, token, line_order)
     return case
 
 
