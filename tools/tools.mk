@@ -1,0 +1,15 @@
+# Tools of the rop flow
+
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+SIM_EXE := poppy
+EQUIV_EXE := eqcheck
+
+# Synthesis: the script reads ROP_HOME, SYNTH_DIR, RTL_FILES, LANES and THREADS from the environment
+SYNTH_CMD = $(SYNTH_EXE) $(ROP_HOME)/tools/synth.tcl
+
+# Place and route: the stock flow run on the router's own executable
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+
+# A stand-alone session of the router on a script
+PNR_CMD = $(PNR_EXE) -exit
