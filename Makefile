@@ -1,0 +1,142 @@
+# rop build
+
+include tools/tools.mk
+
+export ROP_HOME := $(CURDIR)
+FLOW_BUILD := $(ROP_HOME)/build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+ORFS_WORK := $(FLOW_BUILD)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/rop/base
+REPORTS := $(ORFS_WORK)/reports/asap7/rop/base
+LOGS := $(ORFS_WORK)/logs/asap7/rop/base
+
+# Run settings
+LANES ?= 2
+THREADS ?= 8
+CPUS ?= 0-7
+RTL_FILES := $(addprefix $(ROP_HOME)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROP_HOME)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth/rop.v $(ORFS_TOOLS)
+
+# A variable of the stock flow as our configuration sets it
+orfs_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROP_HOME)/flow/config.mk print-$(1) | sed 's/^$(1): //')
+
+# Lines of flow/config.mk up to the placement settings
+config_head = sed -n '1,/^\# Placement$$/p' flow/config.mk
+
+# Lines of flow/config.mk under one heading; a heading is a comment after a blank line
+config_section = awk 'last == "" && /^\# / {on = ($$0 == "\# $(1)")} on; {last = $$0}' flow/config.mk
+
+# Run a stage when the contents of its inputs or the stage before it have changed
+# $(1) stage, $(2) command that prints its inputs, $(3) stage before, $(4) command
+define stage
+	@mkdir -p $(STAMPS)
+	@key=$$( { $(2); cat $(STAMPS)/$(3).key 2>/dev/null; } | sha256sum | cut -c1-16 ); \
+	if [ -f $(STAMPS)/$(1).key ] && [ "$$(cat $(STAMPS)/$(1).key)" = "$$key" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		echo "$(1): running"; rm -f $(STAMPS)/$(1).key; start=$$(date +%s); \
+		( $(4) ) && echo "$$key" > $(STAMPS)/$(1).key && \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow
+
+synth:
+	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
+		mkdir -p $(FLOW_BUILD)/synth && \
+		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(FLOW_BUILD)/synth RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
+		taskset -c $(CPUS) $(SYNTH_CMD) > $(FLOW_BUILD)/synth/synth.log 2>&1; status=$$?; \
+		grep -E "FLOW-040|ERROR|SDC-002" $(FLOW_BUILD)/synth/synth.log; exit $$status)
+
+floorplan: synth
+	$(call stage,floorplan,$(config_head); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl constraints/rop_func.sdc,synth,\
+		mkdir -p $(RESULTS) && cp $(FLOW_BUILD)/synth/rop.v $(RESULTS)/1_2_yosys.v && \
+		cp constraints/rop_func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(call config_section,Placement); cat flow/scan_stitch.tcl flow/scan_enable.tcl,floorplan,\
+		$(ORFS) do-place)
+
+cts: place
+	$(call stage,cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts.tcl,place,\
+		$(ORFS) do-cts)
+
+route: cts
+	$(call stage,route,$(call config_section,Routing),cts,\
+		$(ORFS) do-route)
+
+final: route
+	$(call stage,final,cat flow/final.tcl,route,\
+		$(ORFS) do-final do-gds)
+
+# Hand-off views; each corner's timing model is written in a session of its own
+VIEWS := $(FLOW_BUILD)/views
+views: final
+	$(call stage,views,cat constraints/rop_func.sdc,final,\
+		$(ORFS) do-generate_abstract CORNERS=slow && $(ORFS) do-generate_abstract CORNERS=fast && \
+		mkdir -p $(VIEWS) && cp $(RESULTS)/6_final.gds $(VIEWS)/rop.gds && cp $(RESULTS)/rop.lef $(VIEWS)/rop.lef && \
+		cp $(RESULTS)/rop_slow.lib $(RESULTS)/rop_fast.lib $(VIEWS)/ && cp $(RESULTS)/6_final.v $(VIEWS)/rop.v && \
+		cp constraints/rop_func.sdc constraints/rop_shift.sdc $(VIEWS)/ && \
+		{ cp $(RESULTS)/6_final.spef $(VIEWS)/rop.spef 2>/dev/null || echo "views: no SPEF from the final report"; })
+
+# Core outline from the synthesized area, for flow/config.mk
+outline: synth
+	@awk '/^area/ {area = $$2} /^registers/ {flops = $$2} END { \
+		scan = area - 8964.2 + 0.0729 * flops; core = (scan + 8964.2) / 0.54; \
+		sites = int(sqrt(core / 1.5) / 0.054 + 0.5); rows = int(1.5 * sqrt(core / 1.5) / 0.27 + 0.5); \
+		printf "scan cell area %.1f um2, core %.0f um2, %d sites x %d rows = %.3f x %.2f um\n", \
+			scan, core, sites, rows, sites * 0.054, rows * 0.27 }' $(FLOW_BUILD)/synth/results.txt
+
+# Global placement only, with the checks that CI holds it to
+ci-place: floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	CORNER_LIBS="$(call orfs_value,SLOW_LIB_FILES)" PLACED_DB=$(RESULTS)/3_3_place_gp.odb \
+	ROP_SDC=$(ROP_HOME)/constraints/rop_func.sdc $(PNR_CMD) flow/ci_checks.tcl
+
+check-floorplan: place
+	PLACED_DB=$(RESULTS)/3_place.odb SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(PNR_CMD) scripts/check_floorplan.tcl
+
+# Timing of a saved stage: make timing STAGE=3_place (4_cts, 5_1_grt, 6_final) TIMING_CORNER=slow (fast) MODE=func (shift)
+STAGE ?= 3_place
+TIMING_CORNER ?= slow
+MODE ?= func
+timing:
+	CORNER_LIBS="$(call orfs_value,$(if $(filter fast,$(TIMING_CORNER)),FAST,SLOW)_LIB_FILES)" STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SDC=$(ROP_HOME)/constraints/rop_$(MODE).sdc \
+	STAGE_CLOCKS=$(if $(filter 3_%,$(STAGE)),ideal,propagated) STAGE_ROUTED=$(if $(filter 5_% 6_%,$(STAGE)),1,0) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
+	taskset -c $(CPUS) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE)_$(MODE)_$(TIMING_CORNER).txt 2>&1; \
+	status=$$?; grep -E "^(worst|tns)|^  " $(FLOW_BUILD)/timing_$(STAGE)_$(MODE)_$(TIMING_CORNER).txt; exit $$status
+
+# DEF and picture of a saved stage: make image STAGE=3_place
+image:
+	STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def $(PNR_CMD) flow/write_def.tcl
+	LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def STAGE_IMAGE=$(FLOW_BUILD)/rop_$(STAGE).png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
+
+signoff: final check-floorplan
+	signoff run signoff/rop.toml
+
+early: place
+	STAGE_DB=$(RESULTS)/3_place.odb STAGE_DEF=$(FLOW_BUILD)/rop_3_place.def $(PNR_CMD) flow/write_def.tcl
+	signoff run signoff/rop.toml --early $(FLOW_BUILD)/rop_3_place.def
+
+model:
+	model/murphi/run.sh
+
+# Synthesis cell counts for each lane count
+lane-counts:
+	for lanes in 1 2 3; do \
+		mkdir -p $(FLOW_BUILD)/lanes/$$lanes && \
+		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(FLOW_BUILD)/lanes/$$lanes RTL_FILES="$(RTL_FILES)" LANES=$$lanes THREADS=$(THREADS) \
+		taskset -c $(CPUS) $(SYNTH_CMD) > $(FLOW_BUILD)/lanes/$$lanes/synth.log 2>&1 || exit 1; \
+		echo "LANES=$$lanes $$(grep -E '^(cells|registers|area)' $(FLOW_BUILD)/lanes/$$lanes/results.txt | tr '\n' ' ')"; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/orfs $(STAMPS)
