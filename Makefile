@@ -27,7 +27,7 @@ orfs_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DE
 # Lines of flow/config.mk up to the placement settings
 config_head = sed -n '1,/^\# Placement$$/p' flow/config.mk
 
-# Lines of flow/config.mk under one heading; a heading is a comment after a blank line
+# Lines of flow/config.mk under one heading, which is a comment after a blank line
 config_section = awk 'last == "" && /^\# / {on = ($$0 == "\# $(1)")} on; {last = $$0}' flow/config.mk
 
 # Run a stage when the contents of its inputs or the stage before it have changed
@@ -74,11 +74,16 @@ final: route
 	$(call stage,final,cat flow/final.tcl,route,\
 		$(ORFS) do-final do-gds)
 
-# Hand-off views; each corner's timing model is written in a session of its own
+# Hand-off views
+# Each corner's timing model is written in a session of its own, from the final constraints less the
+# driving cells, because those name the slow library.
 VIEWS := $(FLOW_BUILD)/views
 views: final
 	$(call stage,views,cat constraints/rop_func.sdc,final,\
-		$(ORFS) do-generate_abstract CORNERS=slow && $(ORFS) do-generate_abstract CORNERS=fast && \
+		cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb && cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef && \
+		grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc && \
+		$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow && \
+		$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast && \
 		mkdir -p $(VIEWS) && cp $(RESULTS)/6_final.gds $(VIEWS)/rop.gds && cp $(RESULTS)/rop.lef $(VIEWS)/rop.lef && \
 		cp $(RESULTS)/rop_slow.lib $(RESULTS)/rop_fast.lib $(VIEWS)/ && cp $(RESULTS)/6_final.v $(VIEWS)/rop.v && \
 		cp constraints/rop_func.sdc constraints/rop_shift.sdc $(VIEWS)/ && \
