@@ -13,3 +13,10 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
 
 # A stand-alone session of the router on a script
 PNR_CMD = $(PNR_EXE) -exit
+
+# Equivalence of a netlist or database with the RTL
+EQUIV_CMD = $(ROP_HOME)/tools/equiv.sh
+
+# Four-state simulation after each reset, and the scan flush through every chain
+FOUR_STATE_CMD = $(ROP_HOME)/tools/four_state.sh
+SCAN_FLUSH_CMD = $(ROP_HOME)/tools/scan_flush.sh
