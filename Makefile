@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow
+.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -105,6 +105,43 @@ ci-place: floorplan
 
 check-floorplan: place
 	PLACED_DB=$(RESULTS)/3_place.odb SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(PNR_CMD) scripts/check_floorplan.tcl
+
+# Equivalence of a layout netlist with the RTL: make equiv EQUIV_INPUT=$(RESULTS)/6_final.odb for the routed one
+EQUIV_INPUT ?= $(RESULTS)/3_3_place_gp.odb
+equiv:
+	LANES=$(LANES) THREADS=4 $(EQUIV_CMD) $(EQUIV_INPUT)
+
+# Own checks of a placed or routed DEF: make checks CHECK_DEF=$(FLOW_BUILD)/rop_6_final.def
+CHECK_DEF ?= $(FLOW_BUILD)/rop_3_place.def
+checks:
+	python3 scripts/check_clock_gating.py $(CHECK_DEF)
+	python3 scripts/check_vt_mix.py $(CHECK_DEF)
+	$(FOUR_STATE_CMD)
+
+# Function checks of the sign-off that need only the sources
+function:
+	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/function
+
+# Continuous integration: model tests, own checks on bad inputs, function checks, the flow through
+# global placement with its checks, equivalence, the early sign-off and the floorplan check
+ci:
+	@echo "ci: model tests"
+	python3 -m pytest -q model
+	@echo "ci: own checks on good and bad inputs"
+	tests/run_check_tests.sh
+	@echo "ci: function checks"
+	$(MAKE) --no-print-directory function
+	@echo "ci: flow through global placement"
+	$(MAKE) --no-print-directory ci-place
+	@echo "ci: equivalence of the globally placed netlist"
+	$(MAKE) --no-print-directory equiv
+	@echo "ci: early sign-off on the placed design"
+	$(MAKE) --no-print-directory early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) --no-print-directory check-floorplan
+	@echo "ci: clock gating, Vt mix and four-state checks"
+	$(MAKE) --no-print-directory checks
+	@echo "ci: 8 passed, 0 failed"
 
 # Timing of a saved stage: make timing STAGE=3_place (4_cts, 5_1_grt, 6_final) TIMING_CORNER=slow (fast) MODE=func (shift)
 STAGE ?= 3_place
