@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function
+.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -161,8 +161,32 @@ image:
 	STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def STAGE_IMAGE=$(FLOW_BUILD)/rop_$(STAGE).png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
-signoff: final check-floorplan
-	signoff run signoff/rop.toml
+# Whole sign-off, then the own checks of the targets that it does not measure
+signoff: final views check-floorplan
+	status=0; \
+	signoff run signoff/rop.toml || status=1; \
+	$(MAKE) --no-print-directory image STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_BUILD)/rop_6_final.def || status=1; \
+	$(SCAN_FLUSH_CMD) --netlist $(RESULTS)/6_final.v --listing $(RESULTS)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
+	exit $$status
+
+# Standard-cell power at idle, partial and full load, at SS and TT, and their ratios
+POWER_OUT := $(ROP_HOME)/build/power
+power:
+	for corner in SS TT; do \
+		for load in idle partial workload; do \
+			signoff run signoff/rop.toml --only power -j 4 -D power_load=$$load -D power_corner=$$corner \
+				--out $(POWER_OUT)/$${load}_$${corner} || exit 1; \
+		done; \
+		python3 scripts/power_ratios.py --idle $(POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(POWER_OUT)/partial_$${corner}/report.json --full $(POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Small layout picture for the README, from the routed design
+picture:
+	$(MAKE) --no-print-directory image STAGE=6_final
+	convert $(FLOW_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 early: place
 	STAGE_DB=$(RESULTS)/3_place.odb STAGE_DEF=$(FLOW_BUILD)/rop_3_place.def $(PNR_CMD) flow/write_def.tcl

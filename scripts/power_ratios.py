@@ -2,6 +2,8 @@
 """Idle and partial-load power against full load"""
 
 import argparse
+import json
+import math
 import re
 import sys
 
@@ -19,6 +21,12 @@ SHARES = re.compile(rf"^\s*({NUMBER})%\s+({NUMBER})%\s+({NUMBER})%\s*$")
 
 # Rows are printed to three significant digits by default
 SUM_TOLERANCE = 0.01
+
+FIGURE_GROUPS = {"Sequential": "sequential_power_mw", "Combinational": "combinational_power_mw",
+                 "Clock": "clock_power_mw", "Macro": "macro_power_mw", "Pad": "pad_power_mw"}
+FIGURE_PARTS = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
+TOTAL_TEXT = re.compile(r"on the run (\S+), mode (\S+), corner (\S+)$")
+WINDOW_TEXT = re.compile(rf"^activity is counted from ({NUMBER}) to ({NUMBER}) ns")
 
 
 class ReportError(Exception):
@@ -83,8 +91,63 @@ def read_report(path):
     return {name: 1000.0 * value for name, value in watts.items()}
 
 
+def figure(figures, name):
+    entry = figures.get(name)
+    value = entry.get("value") if isinstance(entry, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise ReportError(f"no figure {name}")
+    if value < 0:
+        raise ReportError(f"negative figure {name}")
+    return float(value)
+
+
+def read_signoff(text):
+    """Return the power of each group in mW, and where it was measured, from a sign-off report.json"""
+    try:
+        report = json.loads(text)
+    except json.JSONDecodeError as error:
+        raise ReportError(f"not valid JSON ({error})") from None
+    checks = report.get("checks") if isinstance(report, dict) else None
+    check = checks.get("power") if isinstance(checks, dict) else None
+    if not isinstance(check, dict):
+        raise ReportError("no power check in the report")
+    if check.get("status") != "pass":
+        raise ReportError(f"the power check did not pass (status {check.get('status')!r})")
+
+    # Run, mode and corner from the total item
+    items = check.get("items") if isinstance(check.get("items"), list) else []
+    totals = [item for item in items if isinstance(item, dict) and item.get("name") == "total"]
+    found = TOTAL_TEXT.search(str(totals[0].get("text", ""))) if len(totals) == 1 else None
+    if not found:
+        raise ReportError("the power check names no run, mode and corner")
+    run, mode, corner = found.groups()
+    notes = check.get("notes") if isinstance(check.get("notes"), list) else []
+    windows = [match.groups() for note in notes if isinstance(note, str) and (match := WINDOW_TEXT.match(note))]
+    window = f"window {windows[0][0]} to {windows[0][1]} ns" if windows else "whole run"
+
+    # Groups and parts must both add up to the total
+    figures = check.get("figures") if isinstance(check.get("figures"), dict) else {}
+    total = figure(figures, "power_mw")
+    groups = {name: figure(figures, key) for name, key in FIGURE_GROUPS.items()}
+    parts = [figure(figures, key) for key in FIGURE_PARTS]
+    for what, values in (("groups", groups.values()), ("internal, switching and leakage parts", parts)):
+        if abs(sum(values) - total) > SUM_TOLERANCE * max(total, 1e-9):
+            raise ReportError(f"the {what} add up to {sum(values):.4g} mW, not the power_mw of {total:.4g} mW")
+    return groups, {"run": run, "mode": mode, "corner": corner, "window": window}
+
+
+def read_input(path):
+    """Return (groups in mW, where measured) from a report_power table or a sign-off report.json"""
+    with open(path) as handle:
+        text = handle.read()
+    if text.lstrip().startswith("{"):
+        return read_signoff(text)
+    return read_report(path), {}
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power ratios from three report_power tables")
+    parser = argparse.ArgumentParser(description="Standard-cell power ratios from three report_power tables "
+                                                 "or sign-off report.json files")
     parser.add_argument("--idle", required=True, help="report of the idle run")
     parser.add_argument("--partial", required=True, help="report of the partial-load run")
     parser.add_argument("--full", required=True, help="report of the full-load run")
@@ -92,10 +155,11 @@ def main():
 
     # Read the three reports
     cell_mw = {}
+    sources = {}
     for load in ("idle", "partial", "full"):
         path = getattr(arguments, load)
         try:
-            groups = read_report(path)
+            groups, sources[load] = read_input(path)
         except FileNotFoundError:
             log(f"FAIL no such file {path}")
             return 1
@@ -106,8 +170,25 @@ def main():
         log(f"{load:8s} standard cells {cell_mw[load]:9.4f} mW (sequential {groups['Sequential']:.4f}, "
             f"combinational {groups['Combinational']:.4f}, clock {groups['Clock']:.4f}), "
             f"macros {groups['Macro']:.4f} mW, from {path}")
+        if sources[load]:
+            log(f"{load:8s} run {sources[load]['run']}, mode {sources[load]['mode']}, corner {sources[load]['corner']}, "
+                f"{sources[load]['window']}")
         if groups["Macro"] == 0.0:
             log(f"note: the {load} report has no macro power; check that the SRAMs are not counted as cells")
+
+    # Compare sign-off reports only at one corner and mode, each from its own run
+    measured = {load: source for load, source in sources.items() if source}
+    if measured and len(measured) < len(sources):
+        log("FAIL the inputs mix report_power tables and sign-off reports, so their corners cannot be compared")
+        return 1
+    if len({(source["corner"], source["mode"]) for source in measured.values()}) > 1:
+        log("FAIL the reports differ in corner or mode: " +
+            ", ".join(f"{load} {source['corner']}/{source['mode']}" for load, source in measured.items()))
+        return 1
+    runs = [(source["run"], source["window"]) for source in measured.values()]
+    if len(set(runs)) < len(runs):
+        log("FAIL two reports measure the same run and window")
+        return 1
 
     if cell_mw["full"] <= 0.0:
         log("FAIL the full-load report has no standard-cell power")
@@ -124,7 +205,8 @@ def main():
     idle_pct = 100.0 * cell_mw["idle"] / cell_mw["full"]
     partial_pct = 100.0 * cell_mw["partial"] / cell_mw["full"]
     verdict = "PASS" if all(verdicts) else "FAIL"
-    log(f"{verdict} idle/full {idle_pct:.1f}% (limit {MAX_IDLE_PCT:.0f}%), "
+    corner = next((f" at {source['corner']}" for source in measured.values()), "")
+    log(f"{verdict}{corner} idle/full {idle_pct:.1f}% (limit {MAX_IDLE_PCT:.0f}%), "
         f"partial/full {partial_pct:.1f}% (limit {MAX_PARTIAL_PCT:.0f}%)")
     return 0 if verdict == "PASS" else 1
 

@@ -1,5 +1,11 @@
-include = "signoff/rop.limits.toml"
+include = ["signoff/rop.limits.toml", "signoff/power_$power_load.toml"]
 design = "design.json"
+
+# Power load and corner: the whole run takes the sustained full load at TT;
+# make power runs each load at SS and TT
+[vars]
+power_load = "workload"
+power_corner = "TT"
 
 [files]
 synth = "build/flow/synth/rop.v"
@@ -95,6 +101,8 @@ reason = "the target field of a fill address is not stored, because a cache line
 # specification's floor of 3 mW a bank and 2 mW a buffer, so no macro_mw is added to any macro.
 [power]
 mode = "func"
+corner = "$power_corner"
+workload = "test=$power_load"
 sources.VDD = [
   ["M9", 6.76, 12.00], ["M9", 6.76, 20.00], ["M9", 6.76, 28.00],
   ["M9", 6.76, 92.00], ["M9", 6.76, 100.00], ["M9", 6.76, 108.00],

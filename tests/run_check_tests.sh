@@ -60,6 +60,24 @@ expect FAIL "power ratios, idle report cut short" \
 expect FAIL "power ratios, missing full-load report" \
   python3 scripts/power_ratios.py --idle $POWER/idle.rpt --partial $POWER/partial.rpt --full $POWER/missing.rpt
 
+# Power ratios from sign-off reports
+expect PASS "power ratios, sign-off reports at SS, idle 10% and partial 36%" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.json --partial $POWER/partial.json --full $POWER/full.json
+expect FAIL "power ratios, sign-off reports, idle 23% of full" \
+  python3 scripts/power_ratios.py --idle $POWER/idle_ungated.json --partial $POWER/partial.json --full $POWER/full.json
+expect FAIL "power ratios, sign-off reports at SS and TT" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.json --partial $POWER/partial_tt.json --full $POWER/full.json
+expect FAIL "power ratios, failed power check" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.json --partial $POWER/partial.json --full $POWER/full_failed.json
+expect FAIL "power ratios, groups that miss the total" \
+  python3 scripts/power_ratios.py --idle $POWER/idle_unbalanced.json --partial $POWER/partial.json --full $POWER/full.json
+expect FAIL "power ratios, sign-off report cut short" \
+  python3 scripts/power_ratios.py --idle $POWER/idle_truncated.json --partial $POWER/partial.json --full $POWER/full.json
+expect FAIL "power ratios, one run given twice" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.json --partial $POWER/idle.json --full $POWER/full.json
+expect FAIL "power ratios, a table among sign-off reports" \
+  python3 scripts/power_ratios.py --idle $POWER/idle.json --partial $POWER/partial.json --full $POWER/full.rpt
+
 # Four-state reset simulation
 expect FAIL "four-state, stand-in top with an unreset drain count" \
   tools/four_state.sh $CASES/four_state/rop_unreset_count.sv
