@@ -37,7 +37,7 @@ exist yet.
        both words are written. A fill that stays unwritten 8 cycles after
        its line is free holds issue, which bounds it at 48 clocks.
      - ``fills`` run, which reports ``fill_wait_worst_clocks``, the Murphi
-       cycle model, the Murphi message model (planned)
+       cycle model, the Murphi message model
    * - DR-3
      - Four targets' lines in one bank, or one target streaming into one
        bank, give one quad in four clocks. A read-to-write offset of 14
@@ -81,7 +81,8 @@ exist yet.
      - serious
      - Every gate over flops with a reset is also enabled while that reset
        is asserted. Each reset is held for four cycles of its clock.
-     - ``resets`` run, four-state simulation (planned)
+     - ``resets`` run, four-state simulation of each reset alone
+       (``make checks``)
    * - DR-8
      - Infinity times a zero factor, a sum of two negative zeros, min of
        signed zeros and UNORM pack of NaN have no answer in exact rational
@@ -98,7 +99,9 @@ exist yet.
      - ICGx4 or ICGx5 gates of about 40 flops, input registers gated by the
        port valid, ratios reported at SS with TT alongside.
      - power of the ``idle``, ``partial`` and ``workload`` runs on
-       routed parasitics, with the ratio script (planned)
+       routed parasitics, with the ratio script (``make power``): idle
+       5.6% and partial load 29.3% of full load at SS (run record
+       ``power_first``)
    * - DR-10
      - Liberty already charges 3.03 mW for each SRAM clock pin, and
        ``macro_mw`` only adds, so a grid sized for 18 mW of SRAM power sees
@@ -115,8 +118,8 @@ exist yet.
      - moderate
      - The specification states the buffer bound. ``LANES`` is planned at
        2, and the first synthesis counts cells at 1, 2 and 3.
-     - ``workload`` run, first-synthesis cell counts in the run records
-       (planned)
+     - ``workload`` run, first-synthesis cell counts at 1, 2 and 3
+       lanes (run record ``lane_counts``)
    * - DR-12
      - With R0 and MY alone, the read pins of the lower source buffer and
        lower banks sit 34 and 47 um further from the lanes, on 256 wires
@@ -134,7 +137,7 @@ exist yet.
      - Every quad with a nonzero coverage mask and a bound target gives
        exactly one drain, and the L2 fills a line only after the earlier
        quads of that line have drained.
-     - ``fills`` run, the Murphi message model (planned)
+     - ``fills`` run, the Murphi message model
    * - DR-14
      - An armed flag that stays set after a copy lets the core copy again
        while the ring writes the next draw, so it samples a changing token
@@ -143,8 +146,8 @@ exist yet.
      - A four-phase request and acknowledge gives one copy per request,
        and the ring takes no byte after an arm until it sees the
        acknowledge.
-     - ``draws`` and ``resets`` runs, sign-off crossing check (planned),
-       the Murphi message model (planned)
+     - ``draws`` and ``resets`` runs, the sign-off crossing check, the
+       Murphi message model
    * - DR-15
      - With one fill per quad, the only free bank slot of a pair is the
        odd-cycle bank that the lane does not write, so fills to lines that
