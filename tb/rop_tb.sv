@@ -421,6 +421,20 @@ module rop_tb;
     end
   endtask
 
+  // Show where a stream that misses the full rate loses clocks
+  task automatic print_drain_spacing(input int first, input int last);
+    int spacing_count [longint];
+    for (int index = first; index < last; index++) begin
+      longint spacing;
+      spacing = drain_time[index + 1] - drain_time[index];
+      if (spacing_count.exists(spacing)) spacing_count[spacing]++;
+      else spacing_count[spacing] = 1;
+    end
+    foreach (spacing_count[spacing]) begin
+      $display("[bench] window: %0d drains follow the one before by %0d clocks", spacing_count[spacing], spacing);
+    end
+  endtask
+
   task automatic print_figures();
     longint cycles_used;
     real rate;
@@ -437,6 +451,7 @@ module rop_tb;
         1: name = "blends_per_clock";
         2: name = "one_bank_blends_per_clock";
         3: name = "backpressure_blends_per_clock";
+        4: name = "fill_stream_blends_per_clock";
         default: name = "unknown_blends_per_clock";
       endcase
       if (cycles_used <= 0) begin
@@ -451,6 +466,7 @@ module rop_tb;
         $display("FIGURE %s %0.4f", name, rate);
         if (rate * 1000.0 < real'(required_milli_blends)) begin
           fail($sformatf("%s is %0.4f, below the full rate of %0.1f", name, rate, real'(required_milli_blends) / 1000.0));
+          print_drain_spacing(first, last);
         end
       end
     end
