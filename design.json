@@ -28,6 +28,7 @@
     "rtl/rop_header_ram.sv",
     "rtl/rop_lane_feed.sv",
     "rtl/rop_skid_buffer.sv",
+    "rtl/rop_fill_queue.sv",
     "rtl/rop_quad_input.sv",
     "rtl/rop_read_crossbar.sv",
     "rtl/rop_sync.sv",

@@ -158,23 +158,31 @@ quads in a row to one line therefore issue 16 clocks apart.
 Fills
 ~~~~~
 
-A fill lands in a two-entry skid buffer with a registered ``fill_ready``. It
-is ordered at its handshake. From then on its line counts as in flight until
-both of its words are written, so every quad of that line that issues later
-reads the fill's data.
+A fill lands in a two-entry skid buffer with a registered ``fill_ready`` and
+moves on into a four-entry fill queue. It is ordered at its handshake. From
+then on its line counts as in flight until both of its words are written, so
+every quad of that line that issues later reads the fill's data.
 
-The oldest fill is scheduled alone. Its word 0 (bits [127:0]) goes to bank
-{0, f[0]} and its word 1 (bits [255:128]) to bank {1, f[0]}, both at address
-{f[1], line}, where f is the fill's bank. A word may be written in an odd
-cycle in which no lane writes that bank, once no quad of the fill's line is
-in flight. The two words are written independently, and the fill leaves the
-buffer when both are written. Fills write only in odd cycles, where they
-compete only with lane writes, which are known from the quads issued 13 and
-15 clocks before. The fill scheduler then never waits for the issue
+The two oldest fills in the queue are scheduled together. Word 0 of a fill
+(bits [127:0]) goes to bank {0, f[0]} and word 1 (bits [255:128]) to bank
+{1, f[0]}, both at address {f[1], line}, where f is the fill's bank. In each
+odd cycle each pair of banks takes at most one fill word, into a bank that no
+lane writes in that cycle. The word comes from the older of the two fills
+that still needs a word in that pair, whose bank is free and that has no quad
+of its line in flight. Each fill keeps its own record of the words written. A
+younger fill whose line is that of the oldest waits until the oldest has left,
+so fills of one line take effect in handshake order. The oldest fill leaves
+the queue when both of its words are written, and the next fill leaves with it
+if its own words are already written.
+
+Fills write only in odd cycles, where they compete only with lane writes,
+which are known from the quads issued 13 and 15 clocks before. The choice is
+made in the even cycle before the write and registered with the queue entry
+that supplies each pair, so the fill scheduler never waits for the issue
 decision of the same cycle.
 
-If the fill is still not written 8 cycles after it became free to write,
-the starvation guard holds issue until it is.
+If the oldest fill is still not written 8 cycles after it became free to
+write, the starvation guard holds issue until it is.
 
 Drains
 ~~~~~~
@@ -227,7 +235,8 @@ In-flight table
 
 A line stays in flight over eight issue slots, so at most eight quads are
 in flight at once. The scoreboard compares the head quad's line with eight
-in-flight entries and with the two entries of the fill buffer.
+in-flight entries, the two entries of the fill skid buffer and the four
+entries of the fill queue.
 
 Drain buffer
 ~~~~~~~~~~~~
@@ -244,7 +253,7 @@ rate would fall to 8 quads in 18 clocks, 1.78 blends a clock.
 Fill bound
 ~~~~~~~~~~
 
-A fill is written within 48 clocks of reaching the head of the fill buffer.
+A fill is written within 48 clocks of reaching the head of the fill queue.
 At most one quad of its line can be in flight when it arrives, because later
 quads of that line wait for the fill.
 
@@ -259,7 +268,8 @@ next odd cycle for the fill's own write             2
 total                                               43
 =================================================== ======
 
-The remaining 5 clocks cover the registers in the fill's control path.
+The remaining 5 clocks cover the registers in the fill's control path, one of
+them the step from the skid buffer into the queue.
 
 Fill rate
 ~~~~~~~~~
@@ -274,12 +284,15 @@ odd     2     one write        one, the bank of the pair that the lane
                                does not write
 ======= ===== ================ ============================================
 
-A fill needs one word in each pair, so one fill per quad fits exactly when
-the fill's bank bit 0 differs from that of the quad that writes the pair in
-the same cycle. This holds when successive lines alternate bank bit 0. When
-the lines share bank bit 0, a fill finds no free slot while quads stream,
-and the guard holds issue to write it. The testbench's ``fills`` run
-drives one fill per quad and measures the rate.
+A fill needs one word in each pair. When successive lines alternate bank
+bit 0, the free bank of one pair suits the oldest fill's remaining word in
+each odd cycle, and the free bank of the other pair suits the next fill's
+first word, so one fill leaves every two clocks while quads stream at the full
+rate. A single fill at a time would find its two free banks in different odd
+cycles and take four clocks, half the needed rate. When the lines share bank
+bit 0, a fill finds no free slot while quads stream, and the guard holds issue
+to write it. The testbench's ``fills`` run drives one fill per quad, 20 quads
+ahead of their lines, and measures the rate (``fill_stream_blends_per_clock``).
 
 Draw switch
 ~~~~~~~~~~~

@@ -38,6 +38,7 @@ module rop #(
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int FILL_SLOTS = 4;
 
   logic rst_n_q;
   logic even_cycle;
@@ -64,13 +65,27 @@ module rop #(
   logic [63:0] header_write_mask;
 
   logic fill_stored_valid;
+  logic fill_stored_ready;
   logic [264:0] fill_stored;
   logic fill_held_valid;
   logic [8:0] fill_held_line;
   logic [255:0] fill_held_data_unused;
+  logic [FILL_SLOTS-1:0] fill_slot_valid;
+  logic [FILL_SLOTS-1:0] fill_slot_load;
+  logic [FILL_SLOTS-1:0][8:0] fill_slot_line;
+  logic [FILL_SLOTS-1:0][7:0] fill_slot_address;
+  logic [FILL_SLOTS-1:0][255:0] fill_slot_data;
+  logic [FILL_SLOTS-1:0] fill_slot_written0;
+  logic [FILL_SLOTS-1:0] fill_slot_written1;
+  logic [FILL_SLOTS-1:0] fill_slot_same_line;
+  logic [FILL_SLOTS-1:0] fill_oldest;
+  logic [FILL_SLOTS-1:0] fill_second;
+  logic fill_oldest_done;
+  logic fill_second_done_unused;
   logic [1:0] fill0_select;
   logic [1:0] fill1_select;
-  logic fill_done;
+  logic [FILL_SLOTS-1:0] fill0_source;
+  logic [FILL_SLOTS-1:0] fill1_source;
 
   logic arm_request;
   logic arm_acknowledge;
@@ -202,13 +217,43 @@ module rop #(
     .in_ready(fill_ready),
     .in_data({fill_addr[8:0], fill_data}),
     .out_valid(fill_stored_valid),
-    .out_ready(fill_done),
+    .out_ready(fill_stored_ready),
     .out_data(fill_stored),
     .held_valid(fill_held_valid),
     .held_data({fill_held_line, fill_held_data_unused})
   );
 
   assign fill_target_unused = fill_addr[11:9];
+
+  // Fill queue, whose two oldest entries the scheduler writes
+  rop_fill_queue #(
+    .SLOTS(FILL_SLOTS)
+  ) u_fill_queue (
+    .clk(clk),
+    .rst_n(rst_n_q),
+    .scan_en(scan_en),
+    .in_valid(fill_stored_valid),
+    .in_ready(fill_stored_ready),
+    .in_line(fill_stored[264:256]),
+    .in_data(fill_stored[255:0]),
+    .write0_source(fill0_source),
+    .write1_source(fill1_source),
+    .slot_valid(fill_slot_valid),
+    .slot_load(fill_slot_load),
+    .slot_line(fill_slot_line),
+    .slot_data(fill_slot_data),
+    .slot_written0(fill_slot_written0),
+    .slot_written1(fill_slot_written1),
+    .slot_same_line(fill_slot_same_line),
+    .oldest(fill_oldest),
+    .second(fill_second),
+    .pop_oldest(fill_oldest_done),
+    .pop_second(fill_second_done_unused)
+  );
+
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_fill_address
+    assign fill_slot_address[slot] = {fill_slot_line[slot][8], fill_slot_line[slot][6:0]};
+  end
 
   // Configuration ring and target state
   rop_ring_node u_ring_node (
@@ -245,7 +290,8 @@ module rop #(
 
   // Issue and fill scheduling
   rop_scoreboard #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .FILL_SLOTS(FILL_SLOTS)
   ) u_scoreboard (
     .clk(clk),
     .rst_n(rst_n_q),
@@ -265,9 +311,19 @@ module rop #(
     .fill_line(fill_stored[264:256]),
     .fill_held_valid(fill_held_valid),
     .fill_held_line(fill_held_line),
+    .fill_slot_valid(fill_slot_valid),
+    .fill_slot_load(fill_slot_load),
+    .fill_slot_line(fill_slot_line),
+    .fill_slot_written0(fill_slot_written0),
+    .fill_slot_written1(fill_slot_written1),
+    .fill_slot_same_line(fill_slot_same_line),
+    .fill_oldest(fill_oldest),
+    .fill_second(fill_second),
+    .fill_oldest_done(fill_oldest_done),
     .fill0_select(fill0_select),
     .fill1_select(fill1_select),
-    .fill_done(fill_done),
+    .fill0_source(fill0_source),
+    .fill1_source(fill1_source),
     .lane_start(lane_start),
     .lane_coverage(lane_coverage),
     .lane_state(lane_state),
@@ -308,7 +364,8 @@ module rop #(
   );
 
   rop_write_crossbar #(
-    .LANES(LANES)
+    .LANES(LANES),
+    .FILL_SLOTS(FILL_SLOTS)
   ) u_write_crossbar (
     .even_cycle(even_cycle),
     .read0_enable(read0_enable),
@@ -326,8 +383,10 @@ module rop #(
     .lane_words(lane_words),
     .fill0_select(fill0_select),
     .fill1_select(fill1_select),
-    .fill_address({fill_stored[264], fill_stored[262:256]}),
-    .fill_data(fill_stored[255:0]),
+    .fill0_source(fill0_source),
+    .fill1_source(fill1_source),
+    .fill_addresses(fill_slot_address),
+    .fill_data(fill_slot_data),
     .bank_enable(bank_enable),
     .bank_write(bank_write),
     .bank_address(bank_address),

@@ -2,6 +2,7 @@
 
 module rop_scoreboard #(
   parameter int LANES = rop_pkg::LANES,
+  parameter int FILL_SLOTS = 4,
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input logic clk,
@@ -26,9 +27,19 @@ module rop_scoreboard #(
   input logic [8:0] fill_line,
   input logic fill_held_valid,
   input logic [8:0] fill_held_line,
+  input logic [FILL_SLOTS-1:0] fill_slot_valid,
+  input logic [FILL_SLOTS-1:0] fill_slot_load,
+  input logic [FILL_SLOTS-1:0][8:0] fill_slot_line,
+  input logic [FILL_SLOTS-1:0] fill_slot_written0,
+  input logic [FILL_SLOTS-1:0] fill_slot_written1,
+  input logic [FILL_SLOTS-1:0] fill_slot_same_line,
+  input logic [FILL_SLOTS-1:0] fill_oldest,
+  input logic [FILL_SLOTS-1:0] fill_second,
+  input logic fill_oldest_done,
   output logic [1:0] fill0_select,
   output logic [1:0] fill1_select,
-  output logic fill_done,
+  output logic [FILL_SLOTS-1:0] fill0_source,
+  output logic [FILL_SLOTS-1:0] fill1_source,
 
   output logic [LANES-1:0] lane_start,
   output logic [3:0] lane_coverage,
@@ -102,14 +113,20 @@ module rop_scoreboard #(
   logic [STAGES-1:0] stage_valid_q;
   stage_t stage [STAGES];
 
-  logic fill_busy;
-  logic fill_busy_q;
-  logic fill_steady_q;
-  logic fill_eligible;
-  logic word0_done_q;
-  logic word1_done_q;
-  logic fill_write0;
-  logic fill_write1;
+  logic [FILL_SLOTS-1:0][8:0] fill_check_line;
+  logic [FILL_SLOTS-1:0] fill_slot_busy;
+  logic [FILL_SLOTS-1:0] fill_slot_clear_q;
+  logic [FILL_SLOTS-1:0] fill_slot_conflict;
+  logic [FILL_SLOTS-1:0] fill_eligible;
+  logic [FILL_SLOTS-1:0] fill_bank0;
+  logic [FILL_SLOTS-1:0] fill0_candidate;
+  logic [FILL_SLOTS-1:0] fill1_candidate;
+  logic [FILL_SLOTS-1:0] fill0_pick;
+  logic [FILL_SLOTS-1:0] fill1_pick;
+  logic [FILL_SLOTS-1:0] fill0_source_q;
+  logic [FILL_SLOTS-1:0] fill1_source_q;
+  logic fill_oldest_valid;
+  logic fill_oldest_eligible;
   logic [1:0] write0_select_q;
   logic [1:0] write1_select_q;
   logic [1:0] fill0_select_q;
@@ -173,9 +190,14 @@ module rop_scoreboard #(
     .q({lane_state, lane_dual_source})
   );
 
-  // Check accepted fills of the head line
+  // Check accepted fills of the head line, at the port and in the queue
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_fill_conflict
+    assign fill_slot_conflict[slot] = fill_slot_valid[slot] & (fill_slot_line[slot] == {head_bank, head_line});
+  end
+
   assign fill_conflict = (fill_valid & (fill_line == {head_bank, head_line}))
-    | (fill_held_valid & (fill_held_line == {head_bank, head_line}));
+    | (fill_held_valid & (fill_held_line == {head_bank, head_line}))
+    | (|fill_slot_conflict);
 
   // Give a single lane a quad at most every four cycles
   if (LANES == 1) begin : g_single_lane
@@ -286,29 +308,6 @@ module rop_scoreboard #(
   assign write1_lane = stage[WRITE1_STAGE].lane;
   assign write1_entry = stage[WRITE1_STAGE].entry;
 
-  // Check the oldest fill against quads still in flight two cycles ahead
-  always_comb begin
-    fill_busy = 1'b0;
-    for (int index = 0; index < WRITE1_STAGE - 1; index++) begin
-      if (stage_valid_q[index] && {stage[index].bank, stage[index].line} == fill_line) begin
-        fill_busy = 1'b1;
-      end
-    end
-  end
-
-  // Trust the registered check only while the same fill stays at the head
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_busy_q <= 1'b1;
-      fill_steady_q <= 1'b0;
-    end else begin
-      fill_busy_q <= fill_busy;
-      fill_steady_q <= fill_valid & ~fill_done;
-    end
-  end
-
-  assign fill_eligible = fill_valid & fill_steady_q & ~fill_busy_q;
-
   // Decode the bank of each word write a cycle ahead, so that the wide bank muxes select from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -325,50 +324,79 @@ module rop_scoreboard #(
   assign write0_select = write0_select_q;
   assign write1_select = write1_select_q;
 
-  // Schedule fill words in even cycles into banks that no quad writes in the odd cycle that follows
+  // Check each queued fill against quads still in flight two cycles ahead. A slot that loads
+  // is checked with the incoming line, so that its result is ready in its first cycle.
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_fill_check
+    assign fill_check_line[slot] = fill_slot_load[slot] ? fill_line : fill_slot_line[slot];
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      fill_slot_busy[slot] = 1'b0;
+      for (int index = 0; index < WRITE1_STAGE - 1; index++) begin
+        if (stage_valid_q[index] && {stage[index].bank, stage[index].line} == fill_check_line[slot]) begin
+          fill_slot_busy[slot] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fill_slot_clear_q <= '0;
+    end else begin
+      fill_slot_clear_q <= ~fill_slot_busy;
+    end
+  end
+
+  // Let the two oldest fills compete. The younger one waits while the oldest holds the same line.
+  assign fill_eligible = fill_slot_valid & fill_slot_clear_q & (fill_oldest | (fill_second & ~fill_slot_same_line));
+
+  // Find fill words whose bank no quad writes in the next odd cycle
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_fill_candidate
+    assign fill_bank0[slot] = fill_slot_line[slot][7];
+    assign fill0_candidate[slot] = fill_eligible[slot] & ~fill_slot_written0[slot]
+      & ~(stage_valid_q[WRITE0_STAGE-1] & (stage[WRITE0_STAGE-1].bank[0] == fill_bank0[slot]));
+    assign fill1_candidate[slot] = fill_eligible[slot] & ~fill_slot_written1[slot]
+      & ~(stage_valid_q[WRITE1_STAGE-1] & (stage[WRITE1_STAGE-1].bank[0] == fill_bank0[slot]));
+  end
+
+  // Give each bank pair to the oldest candidate
+  assign fill0_pick = fill0_candidate & ((|(fill0_candidate & fill_oldest)) ? fill_oldest : fill_second);
+  assign fill1_pick = fill1_candidate & ((|(fill1_candidate & fill_oldest)) ? fill_oldest : fill_second);
+
+  // Schedule in even cycles for the odd cycle that follows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill0_source_q <= '0;
+      fill1_source_q <= '0;
       fill0_select_q <= '0;
       fill1_select_q <= '0;
     end else begin
-      fill0_select_q[0] <= even_q & fill_eligible & ~word0_done_q & ~fill_line[7]
-        & ~(stage_valid_q[WRITE0_STAGE-1] & ~stage[WRITE0_STAGE-1].bank[0]);
-      fill0_select_q[1] <= even_q & fill_eligible & ~word0_done_q & fill_line[7]
-        & ~(stage_valid_q[WRITE0_STAGE-1] & stage[WRITE0_STAGE-1].bank[0]);
-      fill1_select_q[0] <= even_q & fill_eligible & ~word1_done_q & ~fill_line[7]
-        & ~(stage_valid_q[WRITE1_STAGE-1] & ~stage[WRITE1_STAGE-1].bank[0]);
-      fill1_select_q[1] <= even_q & fill_eligible & ~word1_done_q & fill_line[7]
-        & ~(stage_valid_q[WRITE1_STAGE-1] & stage[WRITE1_STAGE-1].bank[0]);
+      fill0_source_q <= even_q ? fill0_pick : '0;
+      fill1_source_q <= even_q ? fill1_pick : '0;
+      fill0_select_q[0] <= even_q & |(fill0_pick & ~fill_bank0);
+      fill0_select_q[1] <= even_q & |(fill0_pick & fill_bank0);
+      fill1_select_q[0] <= even_q & |(fill1_pick & ~fill_bank0);
+      fill1_select_q[1] <= even_q & |(fill1_pick & fill_bank0);
     end
   end
 
   assign fill0_select = fill0_select_q;
   assign fill1_select = fill1_select_q;
-  assign fill_write0 = |fill0_select_q;
-  assign fill_write1 = |fill1_select_q;
-  assign fill_done = (word0_done_q | fill_write0) & (word1_done_q | fill_write1);
+  assign fill0_source = fill0_source_q;
+  assign fill1_source = fill1_source_q;
 
-  // Track the words of the oldest fill
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word0_done_q <= 1'b0;
-      word1_done_q <= 1'b0;
-    end else if (fill_done) begin
-      word0_done_q <= 1'b0;
-      word1_done_q <= 1'b0;
-    end else begin
-      word0_done_q <= word0_done_q | fill_write0;
-      word1_done_q <= word1_done_q | fill_write1;
-    end
-  end
+  // Hold issue once the oldest fill has been free to write for too long
+  assign fill_oldest_valid = |(fill_oldest & fill_slot_valid);
+  assign fill_oldest_eligible = |(fill_oldest & fill_slot_valid & fill_slot_clear_q);
 
-  // Hold issue once an eligible fill has waited too long
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       guard_count_q <= '0;
-    end else if (!fill_valid || fill_done) begin
+    end else if (!fill_oldest_valid || fill_oldest_done) begin
       guard_count_q <= '0;
-    end else if (fill_eligible && !hold_issue) begin
+    end else if (fill_oldest_eligible && !hold_issue) begin
       guard_count_q <= guard_count_q + 4'd1;
     end
   end

@@ -201,16 +201,25 @@ module rop_control_tb;
       fill_lines.push_back(int'(fill_addr[8:0]));
     end
 
-    if (dut.fill_done === 1'b1 && dut.u_fill_input.out_valid === 1'b1 && dut.rst_n_q === 1'b1) begin
-      int wait_cycles;
-      wait_cycles = cycle - fill_taken_cycle.pop_front();
-      void'(fill_lines.pop_front());
-      fills_written++;
-      if (wait_cycles > longest_fill_wait) begin
-        longest_fill_wait = wait_cycles;
-      end
-      if (wait_cycles > 48) begin
-        fail($sformatf("a fill was written %0d cycles after its handshake", wait_cycles));
+    // Retire the fills that leave the queue, oldest first, up to two a cycle
+    if (dut.rst_n_q === 1'b1) begin
+      int leaving;
+      leaving = (dut.u_fill_queue.pop_oldest === 1'b1) + (dut.u_fill_queue.pop_second === 1'b1);
+      for (int index = 0; index < leaving; index++) begin
+        int wait_cycles;
+        if (fill_taken_cycle.size() == 0) begin
+          fail("a fill left the queue with none accepted");
+          break;
+        end
+        wait_cycles = cycle - fill_taken_cycle.pop_front();
+        void'(fill_lines.pop_front());
+        fills_written++;
+        if (wait_cycles > longest_fill_wait) begin
+          longest_fill_wait = wait_cycles;
+        end
+        if (wait_cycles > 48) begin
+          fail($sformatf("a fill was written %0d cycles after its handshake", wait_cycles));
+        end
       end
     end
 
@@ -368,10 +377,23 @@ module rop_control_tb;
     ring_rst_n = 1'b1;
     $display("[control] LANES = %0d", LANES);
 
-    // Fill every line so that the cache contents are known
+    // Fill every line so that the cache contents are known, one fill every two clocks on the idle block
     $display("[control] filling all 512 lines");
     for (int line = 0; line < 512; line++) begin
       fills_to_send.push_back(random_fill(line / 128, line % 128));
+    end
+    begin
+      int first_cycle;
+      real fill_rate;
+      first_cycle = cycle;
+      while (fills_written < 512 && cycle - first_cycle < 4000) begin
+        @(posedge clk);
+      end
+      fill_rate = 512.0 / real'(cycle - first_cycle);
+      $display("[control] 512 fills written in %0d cycles, %.3f fills a clock", cycle - first_cycle, fill_rate);
+      if (fill_rate < 0.49) begin
+        fail($sformatf("idle fill rate %.3f, below 0.49 fills a clock", fill_rate));
+      end
     end
     wait_idle(4000);
 
@@ -408,6 +430,16 @@ module rop_control_tb;
       end
     end
     wait_idle(8000);
+
+    // Offer each fill a little later than a quad of its line, so that some handshakes meet the quad's issue
+    $display("[control] fills racing a quad of their line");
+    for (int delay = 0; delay < 16; delay++) begin
+      quads_to_send.push_back(random_quad(0, 4'hF, delay % 4, 40 + delay, token));
+      repeat (delay) @(posedge clk);
+      fills_to_send.push_back(random_fill(delay % 4, 40 + delay));
+      quads_to_send.push_back(random_quad(0, 4'h5, delay % 4, 40 + delay, token));
+      wait_idle(400);
+    end
 
     $display("[control] fills under a full-rate stream on their banks");
     for (int index = 0; index < 400; index++) begin
