@@ -26,10 +26,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # Core area = (scan cell area + 8,964.2 um2 of SRAM) / 0.54, and height = 1.5 x width.
 # Scan cell area = synthesized cell area + 0.0729 um2 for each flop (DFFHQN to SDFH).
-# LANES = 2: 10,582.6 + 0.0729 x 16,405 = 11,778.6 um2, so the core is 38,413 um2,
-# 160.03 x 240.04 um, snapped to 2,963 sites of 0.054 um and 889 rows of 0.27 um.
-export DIE_AREA = 0 0 164.322 244.35
-export CORE_AREA = 2.16 2.16 162.162 242.19
+# LANES = 2: 11,078.0 + 0.0729 x 17,497 = 12,353.6 um2, so the core is 39,477 um2,
+# 162.22 x 243.33 um, snapped to 3,004 sites of 0.054 um and 901 rows of 0.27 um.
+export DIE_AREA = 0 0 166.536 247.59
+export CORE_AREA = 2.16 2.16 164.376 245.43
 export POST_FLOORPLAN_TCL = $(ROP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(ROP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ROP_FLOW)/macros.tcl
