@@ -174,37 +174,39 @@ Results
 
 Neither model found a counterexample against the rules of the interface.
 Each rule was also removed in turn, and each removal gave a counterexample.
-These traces are the cases that the testbench repeats.
+The testbench repeats each trace as the case named in the last column.
 
-=================================== ===========================================
-Rule removed                        Counterexample
-=================================== ===========================================
-a quad waits for an accepted fill   fill of line A accepted, quad of A issues
-of its line                         before the fill is written and reads the
-                                    old line (data)
-the active state has a valid bit    after reset the active token is 0, the
-                                    first draw uses token 0 and its quad
-                                    issues with the reset state (state)
-the core copies only while          the core copies an armed shadow that the
-``arm_request`` is seen high        ring has not yet offered (handshake)
-the ring raises a request only      a second arm raises ``arm_request`` while
-after the acknowledge fell          ``arm_acknowledge`` is still high
-                                    (handshake)
-every slice gets a quad of every    the export crossbar skips draw 0, the ring
-draw                                holds the arm of token 0, and quads of
-                                    token 1 fill the queue (deadlock)
-the fill waits while a quad of its  quad of A issues, fill of A is accepted
-line is in flight                   and written before the quad's reads and
-                                    write-back (fills)
-the starvation guard                quad of A issues, fill of A is accepted,
-                                    and quads to other lines issue on every
-                                    even cycle, so the word-0 bank is written
-                                    in every odd cycle and the fill misses its
-                                    bound (fills)
-writes at an odd offset             with writes at 6 and 8 cycles, write-backs
-                                    fall in even cycles, which hold the reads
-                                    (banks)
-=================================== ===========================================
+=================================== ================================== =============================
+Rule removed                        Counterexample                     Testbench case
+=================================== ================================== =============================
+a quad waits for an accepted fill   fill of line A accepted, quad of   ``fills``: a fill behind
+of its line                         A issues before the fill is        queued quads of its line
+                                    written and reads the old line
+the active state has a valid bit    after reset the active token is 0, ``resets``: the first draw on
+                                    the first draw uses token 0 and    token 0 after each reset
+                                    its quad issues with reset state
+the core copies only while          the core copies an armed shadow    ring unit bench, ``draws``:
+``arm_request`` is seen high        that the ring has not yet offered  every copy checked against
+                                                                       the armed state
+the ring raises a request only      a second arm raises                not reached: at 4 ns the
+after the acknowledge fell          ``arm_request`` while              acknowledge falls before the
+                                    ``arm_acknowledge`` is still high  five bytes of the next arm
+every slice gets a quad of every    the export crossbar skips draw 0,  none: a rule of the chip
+draw                                the ring holds the arm of token 0, (``integration.rst``); the
+                                    and quads of token 1 fill the      ``draws`` run checks that an
+                                    queue (deadlock)                   arm holds the ring until its
+                                                                       first quad arrives
+the fill waits while a quad of its  quad of A issues, fill of A is     ``fills``: fill races with a
+line is in flight                   accepted and written before the    quad of its line in flight
+                                    quad's reads and write-back
+the starvation guard                quads to other lines issue on      ``fills``: fills under a
+                                    every even cycle, the word-0 bank  full-rate stream on their
+                                    is written in every odd cycle, and banks
+                                    the fill misses its bound
+writes at an odd offset             with writes at 6 and 8 cycles,     ``one_bank`` and
+                                    write-backs fall in even cycles,   ``workload`` at 2.0 blends
+                                    which hold the reads               a clock
+=================================== ================================== =============================
 
 The L2 integration rule on fills is not needed for the properties above. The
 message model without it also passes (17,031,665 states, 325 s on two
