@@ -23,24 +23,25 @@ output::
             fail final/test=fills: ... fill_stream_blends_per_clock is 0.8885, below the full rate of 2.0
     SIGNOFF FAIL rop (not signed off): 27 passed; failed: gatesim
 
-=================================== ============== ==================================
-Figure                              Value          Limit
-=================================== ============== ==================================
-setup slack, func, SS               +18.8 ps       >= 0
-hold slack, func, FF                +6.2 ps        >= 0
-setup slack, shift, SS              +202 ps        >= 0
-clock skew / latency, clk, SS       40 ps / 302 ps
-port skew                           19.6 ps        5% of period or 30 ps
-clock slew at registers, TT         26.8 ps        60 ps
-static IR drop                      2.44% (17 mV)  3%
-power, full-load window, TT         70.7 mW        (SRAMs 25.5 mW, estimate)
-die / core                          164.3 x 244.4 / 160.0 x 240.0 um
-placed cells                        89,359         (74,381 after synthesis)
-utilization after routing           58.4%          (54.0% at the start)
-router violations, DRC markers      0, 0           0 (43,387 in stock rules not judged)
-coverage, lines / branches          99.4% / 98.4%  90%
-mutants, all / control              100% / 100%    85% / 70%
-=================================== ============== ==================================
+.. csv-table::
+   :header: "Figure", "Value", "Limit"
+   :widths: 40, 30, 30
+
+   "setup slack, func, SS", "+18.8 ps", ">= 0"
+   "hold slack, func, FF", "+6.2 ps", ">= 0"
+   "setup slack, shift, SS", "+202 ps", ">= 0"
+   "clock skew / latency, clk, SS", "40 ps / 302 ps", ""
+   "port skew", "19.6 ps", "5% of the period or 30 ps"
+   "clock slew at registers, TT", "26.8 ps", "60 ps"
+   "static IR drop", "2.44% (17 mV)", "3%"
+   "power, full-load window, TT", "70.7 mW (SRAMs 25.5 mW, estimate)", ""
+   "die", "164.3 x 244.4 um", ""
+   "core", "160.0 x 240.0 um", ""
+   "placed cells", "89,359 (74,381 after synthesis)", ""
+   "utilization after routing", "58.4% (54.0% at the start)", ""
+   "router violations, DRC markers", "0, 0", "0 (43,387 in stock rules not judged)"
+   "coverage, lines / branches", "99.4% / 98.4%", "90%"
+   "mutants, all / control", "100% / 100%", "85% / 70%"
 
 The DRC deck ran on 85 of the die's 425 windows, as the command does for a die
 of this size. LVS traced the GDS's metal and vias to the cells' pins, because
