@@ -29,6 +29,7 @@ module rop_tb;
   localparam int FLAG_FILL_PROBE = 3;
   localparam int FLAG_STREAM_PROBE = 4;
   localparam int FLAG_PACED = 5;
+  localparam int FLAG_IN_FLIGHT_FILL = 6;
 
   // Control kinds
   localparam int CTRL_RESET = 1;
@@ -39,6 +40,11 @@ module rop_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_GAP16 = 2;
   localparam int READY_LOW = 3;
+
+  // Quad timing on an idle block with drain_ready high: issue in cycle t, drain output register
+  // loaded in t+17, line in flight through t+15
+  localparam int ISSUE_TO_DRAIN_CLOCKS = 17;
+  localparam int LAST_IN_FLIGHT_CLOCK = 15;
 
   localparam int MAX_REPORTED_ERRORS = 12;
 
@@ -373,6 +379,9 @@ module rop_tb;
     if (expect_rec[16 + FLAG_STREAM_PROBE]) begin
       check_stream_probe(int'(expect_rec[79:64]), quad_index);
     end
+    if (expect_rec[16 + FLAG_IN_FLIGHT_FILL]) begin
+      check_in_flight_fill(int'(expect_rec[79:64]), quad_index);
+    end
     if (expect_rec[16 + FLAG_PACED] && drain_index > 0 && cycle - drain_time[drain_index - 1] > 2) begin
       fail($sformatf("quad %0d drained %0d clocks after the drain before it, in a stream that must run at the full rate",
                      quad_index, cycle - drain_time[drain_index - 1]));
@@ -418,6 +427,28 @@ module rop_tb;
     if (spacing > 2) begin
       fail($sformatf("quad %0d waited %0d clocks for fill %0d, taken %0d clocks earlier under a full-rate stream",
                      quad_index, spacing - 2, fill_index, drain_time[drain_index - 1] - fill_time[fill_index]));
+    end
+  endtask
+
+  // Check that the fill met its quad in flight. A change of issue timing could otherwise move
+  // the fill out of the window that the case is for, while its drains still match.
+  task automatic check_in_flight_fill(input int fill_index, input int quad_index);
+    longint issued;
+    longint lead;
+    if (!drain_on_time[drain_index]) begin
+      fail($sformatf("quad %0d drained after drain_ready was low, so its issue clock is not known", quad_index));
+      return;
+    end
+    if (fill_index >= fill_next) begin
+      fail($sformatf("fill %0d not taken before quad %0d of its line drained", fill_index, quad_index));
+      return;
+    end
+    issued = cycle - ISSUE_TO_DRAIN_CLOCKS;
+    lead = fill_time[fill_index] - issued;
+    $display("[bench] fill %0d: taken %0d clocks after quad %0d of its line issued", fill_index, lead, quad_index);
+    if (lead < 1 || lead > LAST_IN_FLIGHT_CLOCK) begin
+      fail($sformatf("fill %0d taken %0d clocks after quad %0d issued, outside clocks 1 to %0d of its flight",
+                     fill_index, lead, quad_index, LAST_IN_FLIGHT_CLOCK));
     end
   endtask
 
