@@ -4,8 +4,7 @@ Design review
 The plan was worked through case by case against the requirements before
 design work began. Each row gives a case that broke it, the severity, the
 fix now in the specification (``spec.rst``) and what covers it. Testbench
-runs are named as in the specification, and runs marked planned do not
-exist yet.
+runs are named as in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -110,13 +109,14 @@ exist yet.
      - The grid and feed points are sized for Liberty power, the
        specification's figures act as a floor, and SRAM figures are marked
        as estimates.
-     - sign-off IR run with the bump feed points, SRAM rows of the power
-       report (planned)
+     - sign-off IR run with the bump feed points (2.55%, run record
+       ``signoff_second``), SRAM rows of the power report
+       (``power_first``)
    * - DR-11
      - Single-port source buffers allow one quad in two clocks. One lane
        gives one blend a clock, and three lanes cannot reach three.
      - moderate
-     - The specification states the buffer bound. ``LANES`` is planned at
+     - The specification states the buffer bound. ``LANES`` is set to
        2, and the first synthesis counts cells at 1, 2 and 3.
      - ``workload`` run, first-synthesis cell counts at 1, 2 and 3
        lanes (run record ``lane_counts``)
@@ -127,8 +127,8 @@ exist yet.
      - minor
      - R0, MY, MX and R180 are all allowed, turned so that read pins face
        the lanes and mid-height.
-     - floorplan check of macro orientations, sign-off timing of the
-       SRAM read paths (planned)
+     - floorplan check of macro orientations (``make check-floorplan``),
+       sign-off timing of the SRAM read paths (``signoff_second``)
    * - DR-13
      - Quad P's drain waits in the drain buffer while the L2 reallocates
        its line and sends a fill. P's drain then carries old pixels into
@@ -154,6 +154,9 @@ exist yet.
        share bank bit 0 find no slot.
      - moderate
      - Fills take the free bank of a pair in odd cycles, with the
-       starvation guard. Full rate holds when successive lines alternate
-       bank bit 0.
-     - ``fills`` run, its fill rate figure (planned)
+       starvation guard, and the two oldest fills are scheduled together,
+       since a lone fill finds its two banks free in different odd cycles.
+       Full rate holds when successive lines alternate bank bit 0.
+     - ``fills`` run, whose fill stream reached 0.8885 blends a clock
+       with one fill at a time and 2.0 with two (run record
+       ``fill_rate``)

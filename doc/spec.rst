@@ -217,9 +217,10 @@ LANES  Lane capacity (blends/clk) Sustained rate (blends/clk)
 ====== ========================== =======================================
 
 With issue on even cycles only, a third lane would sit idle one cycle in
-three and add area without rate. ``LANES`` is planned at 2. The first
-synthesis counts cells at 1, 2 and 3, and you find the counts in the run
-records.
+three and add area without rate. The first synthesis counted 44,598,
+74,388 and 103,118 cells at 1, 2 and 3 lanes (run record ``lane_counts``),
+so ``LANES`` is 2, the only value that meets the rate and the nearer of 2
+and 3 to the planned 50,000 cells.
 
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -485,8 +486,9 @@ The outline follows from the first synthesis and is fixed at RTL freeze:
 - core width = sqrt(core area / 1.5), core height = 1.5 x core width
 
 The macros take 8,964 um2 (four banks 5,618, two source buffers 3,112,
-header buffer 234). You find the measured cell area and outline in the run
-records. The two banks of a column stand 168 um tall, which any cell area
+header buffer 234). At RTL freeze the scan cell area is 12,353.6 um2, so the
+core is 162.216 x 243.27 um and the die, with a 2.16 um margin on each side,
+166.536 x 247.59 um (41,232.6 um2, run record ``rtl_freeze``). The two banks of a column stand 168 um tall, which any cell area
 above about 2,000 um2 accommodates.
 
 The monitor keep-out is 24 x 24 um, its west side 40 um from the west edge

@@ -6,16 +6,17 @@ SS unless the row says otherwise, and a record in this folder gives the
 reports' lines, the cause and the fix. ``runs/signoff.csv`` holds the figures
 of the last whole sign-off run, written by its ``--record`` option.
 
-=================== ========= ==================== ========== ========= ========= ========== ======= ===================== =======================
-Run                 Commit    Stage reached        WNS (ps)   TNS (ps)  Hold (ps) GR overflow DRC    Area                  Record
-=================== ========= ==================== ========== ========= ========= ========== ======= ===================== =======================
-lane counts         73bb7a9   synthesis, LANES 1-3 -82 (est.) n/a       n/a       n/a        n/a     19,547 um2 at LANES 2 ``lane_counts.rst``
-first layout,       73bb7a9   placement            -9.9       -10.7     +31.6     n/a        n/a     core 160.0 x 240.0 um ``first_layout.rst``
-placed
-first layout,       73bb7a9   GDS                  +15.1      0         +7.7 (FF) 1 (M6,     0       core 38,405 um2,      ``first_layout.rst``
-routed                                                                            free       (router) utilization 58.4%
-                                                                                  tracks)
-first sign-off      53b40f3   whole sign-off       +18.8      0         +6.2 (FF) n/a        0       cells 13,275 um2      ``signoff_first.rst``
-first power         73bb7a9   power at SS and TT   n/a        n/a       n/a       n/a        n/a     n/a                   ``power_first.rst``
-first mutants       2b574d1   function checks      n/a        n/a       n/a       n/a        n/a     n/a                   ``mutants_first.rst``
-=================== ========= ==================== ========== ========= ========= ========== ======= ===================== =======================
+.. csv-table::
+   :header: "Run", "Commit", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "GR overflow", "DRC", "Area", "Record"
+   :widths: 14, 8, 12, 8, 8, 8, 10, 6, 14, 12
+
+   "lane counts", "73bb7a9", "synthesis at LANES 1, 2, 3", "-82 (estimate)", "n/a", "n/a", "n/a", "n/a", "19,547 um2 at LANES 2", "lane_counts.rst"
+   "first layout, placed", "73bb7a9", "placement", "-9.9", "-10.7", "+31.6", "n/a", "n/a", "core 160.0 x 240.0 um", "first_layout.rst"
+   "first layout, routed", "73bb7a9", "GDS", "+15.1", "0", "+7.7 (FF)", "1 edge (free tracks)", "0", "utilization 58.4%", "first_layout.rst"
+   "first power", "73bb7a9", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_first.rst"
+   "first mutants", "2b574d1", "function checks", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "mutants_first.rst"
+   "first sign-off", "53b40f3", "whole sign-off, FAIL (gatesim)", "+18.8", "0", "+6.2 (FF)", "n/a", "0", "cells 13,275 um2", "signoff_first.rst"
+   "second layout, placed", "6090229", "placement", "+2.2", "0", "+29.9", "n/a", "n/a", "core 162.2 x 243.3 um", "fill_rate.rst"
+   "second layout, routed", "6090229", "GDS", "+11.6", "0", "+10.1 (FF)", "3 edges (free tracks)", "0", "utilization 58.5%", "fill_rate.rst"
+   "second sign-off", "6090229", "whole sign-off, PASS", "+17.4", "0", "+8.6 (FF)", "n/a", "0", "cells 13,961 um2", "signoff_second.rst"
+   "RTL freeze", "6090229", "outline fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "die 41,232.6 um2", "rtl_freeze.rst"
