@@ -71,6 +71,11 @@ L2 slice
   target give a drain, and each gives exactly one, so you can count them.
   A fill that overtakes such a drain would let the old pixels land in the
   new tile.
+- Allocate successive lines with alternating bank bit 0 (``fill_addr[7]``)
+  and send each fill ahead of the first quad of its line. The block then
+  keeps the full rate with one fill per quad. Lines that share bank bit 0
+  leave a fill no free bank while quads stream, and the block holds issue
+  to write it.
 - Drains leave in issue order, and ``drain_addr`` carries the quad's
   target. The target field of ``fill_addr`` is not stored.
 - ``drain_ready`` may change in any cycle.

@@ -76,3 +76,9 @@ floorplan check (starting utilization 0.540, aspect 1.500, keep-out, pin
 edges, macro orientations, 8 chains, scan enable tree, layers), the scan flush
 through all eight chains of the routed netlist, and the four-state simulation
 after each reset.
+
+The block is one flat level, so the sign-off's timing of it is already the
+flat timing of the whole, and no separate flat-timing script is needed.
+The port registers' skew and clock latency are measured by the sign-off's
+clocks check (port skew 24.7 ps against 30 ps), so the project has no script
+of its own for them.
