@@ -20,3 +20,6 @@ EQUIV_CMD = $(ROP_HOME)/tools/equiv.sh
 # Four-state simulation after each reset, and the scan flush through every chain
 FOUR_STATE_CMD = $(ROP_HOME)/tools/four_state.sh
 SCAN_FLUSH_CMD = $(ROP_HOME)/tools/scan_flush.sh
+
+# Synthesis log lines worth showing: the estimate of the layout and constraints it could not read
+SYNTH_LOG_LINES = FLOW-040|ERROR|SDC-002
