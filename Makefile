@@ -51,7 +51,7 @@ synth:
 		mkdir -p $(FLOW_BUILD)/synth && \
 		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(FLOW_BUILD)/synth RTL_FILES="$(RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
 		taskset -c $(CPUS) $(SYNTH_CMD) > $(FLOW_BUILD)/synth/synth.log 2>&1; status=$$?; \
-		grep -E "FLOW-040|ERROR|SDC-002" $(FLOW_BUILD)/synth/synth.log; exit $$status)
+		grep -E "$(SYNTH_LOG_LINES)" $(FLOW_BUILD)/synth/synth.log; exit $$status)
 
 floorplan: synth
 	$(call stage,floorplan,$(config_head); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl constraints/rop_func.sdc,synth,\

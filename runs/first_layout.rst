@@ -55,5 +55,5 @@ Earlier placements of the RTL before its last changes gave WNS of +6.8,
 -17.0 and -24.0 ps at the placed stage. Those runs were not kept.
 
 Global routing left one gcell edge on M6 one track over its adjusted
-capacity, with free tracks on that edge (``GRT-9010``), from 12,021 tracks of
+capacity, with free tracks on that edge, from 12,021 tracks of
 overflow after the first routes. Detailed routing then ended clean.
