@@ -108,7 +108,7 @@ class Case:
         self.measure_switches = False
         self.shadow_image = [self.rm.default_state() for _ in range(8)]
 
-    # Model helpers
+    # Model access
 
     def models(self):
         return [self.model] if self.alternate is None else [self.model, self.alternate]
