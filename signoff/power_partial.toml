@@ -1,5 +1,4 @@
-# Partial load: clocks 800 to 4704 of the partial run, whole eight-clock periods of the
-# quarter-rate quad stream after its last fill (clock 771)
+# Partial load: the partial run's quarter-rate stream, between the drains that it prints
 [power]
-from_ns = 710.4
-to_ns = 4177.5
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

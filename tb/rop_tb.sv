@@ -483,6 +483,7 @@ module rop_tb;
         2: name = "one_bank_blends_per_clock";
         3: name = "backpressure_blends_per_clock";
         4: name = "fill_stream_blends_per_clock";
+        5: name = "partial_blends_per_clock";
         default: name = "unknown_blends_per_clock";
       endcase
       if (cycles_used <= 0) begin
@@ -496,7 +497,7 @@ module rop_tb;
         $display("FIGURE window_end_ns %0.1f", real'(drain_time[last]) * period_ns);
         $display("FIGURE %s %0.4f", name, rate);
         if (rate * 1000.0 < real'(required_milli_blends)) begin
-          fail($sformatf("%s is %0.4f, below the full rate of %0.1f", name, rate, real'(required_milli_blends) / 1000.0));
+          fail($sformatf("%s is %0.4f, below the required rate of %0.1f", name, rate, real'(required_milli_blends) / 1000.0));
           print_drain_spacing(first, last);
         end
       end

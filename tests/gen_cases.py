@@ -35,7 +35,7 @@ READY_GAP16 = 2
 READY_LOW = 3
 
 FIGURES = {"blends_per_clock": 1, "one_bank_blends_per_clock": 2, "backpressure_blends_per_clock": 3,
-           "fill_stream_blends_per_clock": 4}
+           "fill_stream_blends_per_clock": 4, "partial_blends_per_clock": 5}
 
 # Fill bound and full rate from the interface description
 FILL_BOUND_CLOCKS = 48
@@ -101,6 +101,7 @@ class Case:
         self.last_fill_of_line = {}
         self.figure = 0
         self.window = (0, 0, 0)
+        self.required_milli_blends = FULL_RATE_MILLI_BLENDS
         self.drain_mode = READY_HIGH
         self.ring_out_mode = READY_HIGH
         self.tail = 64
@@ -321,7 +322,7 @@ class Case:
         params[13] = watchdog
         params[14] = self.tail
         params[15] = FILL_BOUND_CLOCKS
-        params[16] = FULL_RATE_MILLI_BLENDS
+        params[16] = self.required_milli_blends
         files = {
             "params.hex": (params, 8),
             "quads.hex": (self.quads, QUAD_DIGITS),
@@ -570,7 +571,11 @@ def case_partial(rm, name, seed):
     case.draw(0, {0: alpha_blend_state(rm, fmt=0)})
     lines = case.random.sample(range(512), 192)
     fill_lines(case, lines, fmt=0)
-    full_rate_stream(case, 500, 0, lines, gap=7)
+    first, last = full_rate_stream(case, 500, 0, lines, gap=7)
+
+    # Measure the quarter-rate stream, whose window also bounds the partial-load power
+    measure(case, "partial_blends_per_clock", first, last, warmup=50, cooldown=20)
+    case.required_milli_blends = FULL_RATE_MILLI_BLENDS // 4
     return case
 
 
