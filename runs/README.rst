@@ -19,4 +19,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "second layout, placed", "6090229", "placement", "+2.2", "0", "+29.9", "n/a", "n/a", "core 162.2 x 243.3 um", "fill_rate.rst"
    "second layout, routed", "6090229", "GDS", "+11.6", "0", "+10.1 (FF)", "3 edges (free tracks)", "0", "utilization 58.5%", "fill_rate.rst"
    "second sign-off", "6090229", "whole sign-off, PASS", "+17.4", "0", "+8.6 (FF)", "n/a", "0", "cells 13,961 um2", "signoff_second.rst"
+   "second power", "6090229", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_second.rst"
    "RTL freeze", "6090229", "outline fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "die 41,232.6 um2", "rtl_freeze.rst"
