@@ -99,8 +99,8 @@ runs are named as in the specification.
        port valid, ratios reported at SS with TT alongside.
      - power of the ``idle``, ``partial`` and ``workload`` runs on
        routed parasitics, with the ratio script (``make power``): idle
-       5.6% and partial load 29.3% of full load at SS (run record
-       ``power_first``)
+       6.6% and partial load 30.1% of full load at SS (run record
+       ``power_second``)
    * - DR-10
      - Liberty already charges 3.03 mW for each SRAM clock pin, and
        ``macro_mw`` only adds, so a grid sized for 18 mW of SRAM power sees
