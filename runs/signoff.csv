@@ -7,6 +7,7 @@ rop,bench_draw_switch_worst_clocks,2
 rop,bench_fill_stream_blends_per_clock,2
 rop,bench_fill_wait_worst_clocks,2
 rop,bench_one_bank_blends_per_clock,2
+rop,bench_partial_blends_per_clock,0.5
 rop,bench_window_end_ns,3676.3
 rop,bench_window_start_ns,1191.7
 rop,cell_area_um2,13961.5

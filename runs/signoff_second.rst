@@ -82,3 +82,19 @@ flat timing of the whole, and no separate flat-timing script is needed.
 The port registers' skew and clock latency are measured by the sign-off's
 clocks check (port skew 24.7 ps against 30 ps), so the project has no script
 of its own for them.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit ``03e04f4``, with an
+empty build folder. It rebuilt the layout from the RTL in about three minutes,
+and the whole sign-off passed 28 checks. The record check failed on one
+figure only: ``bench_partial_blends_per_clock``, which the partial run first
+printed after the second run, was missing from ``runs/signoff.csv``. Every
+other figure of the rebuild lay within 2% of the second run's. The figure was
+then written with ``signoff run signoff/rop.toml --only bench --record``. In the
+same rebuild the floorplan check, clock gating (98.9%), the Vt mix (SLVT 5.9%),
+the four-state simulation and the scan flush of all eight chains passed. Its
+last stage, the six power runs of ``make power``, had not finished when the
+session ended, so the rebuild's power ratios are not recorded here
+(``power_second.rst`` has them for the same layout).
