@@ -78,3 +78,14 @@ load_ff = 5
 [[goal]]
 figure = "bench_blends_per_clock"
 min = 2.0
+
+# Worst clocks from a color-cache read issue to the write of its blended word, from the bench
+[[goal]]
+figure = "bench_read_to_write_worst_clocks"
+max = 14
+
+# Outline frozen with the RTL: die 166.536 x 247.59 um at 54% starting utilization, 1.5:1 tall
+[[goal]]
+figure = "die_area_um2"
+min = 41230
+max = 41235
