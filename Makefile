@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 export ROP_HOME := $(CURDIR)
-FLOW_BUILD := $(ROP_HOME)/build/flow
+FLOW_BUILD ?= $(ROP_HOME)/build/flow
 STAMPS := $(FLOW_BUILD)/stamps
 ORFS_WORK := $(FLOW_BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/rop/base
@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -63,7 +63,7 @@ place: floorplan
 		$(ORFS) do-place)
 
 cts: place
-	$(call stage,cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts.tcl,place,\
+	$(call stage,cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl,place,\
 		$(ORFS) do-cts)
 
 route: cts
@@ -103,8 +103,10 @@ ci-place: floorplan
 	CORNER_LIBS="$(call orfs_value,SLOW_LIB_FILES)" PLACED_DB=$(RESULTS)/3_3_place_gp.odb \
 	ROP_SDC=$(ROP_HOME)/constraints/rop_func.sdc $(PNR_CMD) flow/ci_checks.tcl
 
+# Floorplan and scan targets of a saved stage: make check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb for the routed one
+FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
 check-floorplan: place
-	PLACED_DB=$(RESULTS)/3_place.odb SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(PNR_CMD) scripts/check_floorplan.tcl
+	PLACED_DB=$(FLOORPLAN_DB) SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(PNR_CMD) scripts/check_floorplan.tcl
 
 # Equivalence of a layout netlist with the RTL: make equiv EQUIV_INPUT=$(RESULTS)/6_final.odb for the routed one
 EQUIV_INPUT ?= $(RESULTS)/3_3_place_gp.odb
@@ -154,6 +156,12 @@ timing:
 	taskset -c $(CPUS) $(PNR_CMD) flow/report_timing.tcl > $(FLOW_BUILD)/timing_$(STAGE)_$(MODE)_$(TIMING_CORNER).txt 2>&1; \
 	status=$$?; grep -E "^(worst|tns)|^  " $(FLOW_BUILD)/timing_$(STAGE)_$(MODE)_$(TIMING_CORNER).txt; exit $$status
 
+# Hold buffers of a saved stage by the class of path that they pad, at FF: make hold-buffers STAGE=6_final
+hold-buffers:
+	CORNER_LIBS="$(call orfs_value,FAST_LIB_FILES)" STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
+	STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc taskset -c $(CPUS) $(PNR_CMD) scripts/hold_buffers.tcl > $(FLOW_BUILD)/hold_buffers_$(STAGE).txt 2>&1; \
+	status=$$?; sed -n '/^hold buffers/,$$p' $(FLOW_BUILD)/hold_buffers_$(STAGE).txt; exit $$status
+
 # DEF and picture of a saved stage: make image STAGE=3_place
 image:
 	STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def $(PNR_CMD) flow/write_def.tcl
@@ -167,6 +175,7 @@ signoff: final views check-floorplan
 	signoff run signoff/rop.toml || status=1; \
 	$(MAKE) --no-print-directory image STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_BUILD)/rop_6_final.def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(SCAN_FLUSH_CMD) --netlist $(RESULTS)/6_final.v --listing $(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
 	exit $$status

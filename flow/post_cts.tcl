@@ -76,6 +76,10 @@ source $::env(ROP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Stitch the chains again in clock order, now that the tree is built
+source $::env(ROP_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair and legalize
 repair_timing_helper
 detailed_placement

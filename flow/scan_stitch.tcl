@@ -125,6 +125,13 @@ foreach inst $flops {
   puts "Chained in pair: [$inst getName] -> [[lindex $next 0] getName]"
 }
 
+# Keep the pairs for the stitch after the clock tree
+set pairs [open $::env(RESULTS_DIR)/scan_pairs.txt w]
+dict for {first second} $follower {
+  puts $pairs "[$first getName] [$second getName]"
+}
+close $pairs
+
 # Group the units of each domain with their places
 set units {clk {} ring_clk {}}
 foreach inst $flops {
@@ -197,7 +204,7 @@ proc output_net {block iterm} {
 }
 
 # Stitch each chain from scan_in[n] to scan_out[n]
-set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set listing [open $::env(RESULTS_DIR)/scan_chains_placed.txt w]
 set number 0
 foreach chain $chains {
   set port_in [$block findBTerm "scan_in\[$number\]"]
