@@ -44,7 +44,10 @@ module ring_tb;
   logic copy;
 
   // Run settings
+  int core_period = CORE_PERIOD;
+  int core_phase = 0;
   int ring_phase = 0;
+  bit back_to_back = 1'b0;
   int unsigned seed = 1;
   int unsigned random_state = 1;
   int offer_percent = 80;
@@ -62,7 +65,9 @@ module ring_tb;
   logic [31:0] arm_tokens [$];
   state_set_t arm_states [$];
   bit arm_open [$];
+  int arm_copies [$];
   int latest_arm = -1;
+  int last_copied_arm = -1;
   int withdrawn_arm = -1;
   longint withdraw_deadline = 0;
 
@@ -83,6 +88,12 @@ module ring_tb;
   int ring_run = 0;
   logic ring_running = 1'b0;
   bit accepted_now = 1'b0;
+  logic request_previous = 1'b0;
+  logic acknowledge_ring_previous = 1'b0;
+  logic acknowledge_sync_previous = 1'b0;
+  bit hold_due = 1'b0;
+  bit node_held = 1'b0;
+  bit node_held_previous = 1'b0;
 
   // Core side sampling state, with a copy of the request synchronizer
   int core_cycles = 0;
@@ -109,6 +120,8 @@ module ring_tb;
   int first_core_heads = 0;
   int ring_resets = 0;
   int core_resets = 0;
+  int arm_waits = 0;
+  int wait_cycles = 0;
   logic acknowledge_at_reset = 1'b0;
 
   // Units under test
@@ -229,6 +242,7 @@ module ring_tb;
           arm_tokens.push_back(model_token);
           arm_states.push_back(model_state());
           arm_open.push_back(1'b1);
+          arm_copies.push_back(0);
           latest_arm = arm_open.size() - 1;
         end
       end
@@ -305,12 +319,38 @@ module ring_tb;
       if (ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
         check_forward(ring_out_data);
       end
+
+      // Count the ring clocks in which the node held a complete arm's request
+      // back because its synchronized acknowledge was still high
+      node_held = hold_due && u_ring_node.arm_request === 1'b0;
+      if (node_held) begin
+        wait_cycles++;
+        if (!node_held_previous) begin
+          arm_waits++;
+        end
+      end
+      node_held_previous = node_held;
+
+      // Check that the request rose only after both acknowledges had fallen
+      if (u_ring_node.arm_request === 1'b1 && request_previous === 1'b0) begin
+        if (acknowledge_ring_previous === 1'b1) begin
+          fail("arm request raised while the acknowledge was still high");
+        end
+        if (acknowledge_sync_previous === 1'b1) begin
+          fail("arm request raised before the synchronized acknowledge fell");
+        end
+      end
     end
 
     if (!ring_rst_n) begin
       model_ring_reset();
     end
     ring_running = ring_rst_n;
+    hold_due = u_ring_node.reset_n === 1'b1 && u_ring_node.arm_pending === 1'b1
+        && u_ring_node.arm_request === 1'b0 && u_ring_node.acknowledge_sync === 1'b1;
+    request_previous = u_ring_node.arm_request;
+    acknowledge_ring_previous = arm_acknowledge;
+    acknowledge_sync_previous = u_ring_node.acknowledge_sync;
   endtask
 
   // Ring side: drive the next cycle
@@ -401,6 +441,11 @@ module ring_tb;
           if (shadow_token !== arm_tokens[arm_index] || shadow_state !== arm_states[arm_index]) begin
             fail("copied shadow differs from its arm");
           end
+          if (arm_index <= last_copied_arm) begin
+            fail($sformatf("arm %0d copied after arm %0d", arm_index, last_copied_arm));
+          end
+          last_copied_arm = arm_index;
+          arm_copies[arm_index]++;
           arm_open[arm_index] = 1'b0;
           expected_valid = 1'b1;
           expected_token = arm_tokens[arm_index];
@@ -558,6 +603,57 @@ module ring_tb;
     wait_idle(phase);
   endtask
 
+  // Arms back to back behind quads that are all queued first, for a core
+  // clock slower than the ring clock. The next arm then completes before the
+  // acknowledge of the one before has fallen, and its request must wait.
+  task automatic run_back_to_back(string phase, int draws);
+    logic [31:0] tokens [$];
+    int first_arm;
+    int waits_before;
+    tokens.push_back(random_next());
+    for (int draw = 1; draw < draws; draw++) begin
+      if (random_below(5) == 0) begin
+        tokens.push_back(tokens[draw - 1]);
+      end else begin
+        tokens.push_back(random_next());
+      end
+    end
+    $display("ring_tb: %s, %0d draws, offer %0d%%, ready %0d%%, issue %0d%%", phase, draws, offer_percent,
+             ready_percent, issue_percent);
+    first_arm = arm_tokens.size();
+    waits_before = arm_waits;
+
+    // Queue the quads of every draw, then every packet
+    @(posedge clk);
+    #(PUSH_DELAY);
+    for (int draw = 0; draw < draws; draw++) begin
+      repeat (1 + random_below(2)) begin
+        quad_tokens.push_back(tokens[draw]);
+      end
+    end
+    for (int draw = 0; draw < draws; draw++) begin
+      queue_random_writes(random_below(3));
+      queue_arm(tokens[draw]);
+    end
+    wait_idle(phase);
+
+    // Check that each arm took effect once, in the order sent
+    if (arm_tokens.size() - first_arm != draws) begin
+      fail($sformatf("%s: %0d arms completed where %0d were sent", phase, arm_tokens.size() - first_arm, draws));
+    end
+    for (int draw = 0; draw < draws && first_arm + draw < arm_tokens.size(); draw++) begin
+      if (arm_tokens[first_arm + draw] !== tokens[draw]) begin
+        fail($sformatf("%s: arm %0d has token %08h where %08h was sent", phase, draw,
+                       arm_tokens[first_arm + draw], tokens[draw]));
+      end
+      if (arm_copies[first_arm + draw] != 1) begin
+        fail($sformatf("%s: arm %0d took effect %0d times", phase, draw, arm_copies[first_arm + draw]));
+      end
+    end
+    $display("ring_tb: %s: %0d of %0d arms waited for the acknowledge to fall", phase, arm_waits - waits_before,
+             draws);
+  endtask
+
   task automatic ring_reset_pulse();
     @(posedge ring_clk);
     #(DRIVE_DELAY);
@@ -677,17 +773,38 @@ module ring_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ring_phase=%d", ring_phase));
+    void'($value$plusargs("core_period=%d", core_period));
+    void'($value$plusargs("core_phase=%d", core_phase));
+    back_to_back = $test$plusargs("back_to_back");
     random_state = seed * 32'h9E3779B9 + 32'h1234567;
     if (random_state == 0) begin
       random_state = 1;
     end
     model_clear();
-    $display("ring_tb: seed %0d, ring clock phase %0d ps", seed, ring_phase);
+    if (back_to_back) begin
+      $display("ring_tb: seed %0d, core clock %0d ps at phase %0d ps, ring clock phase %0d ps, arms back to back",
+               seed, core_period, core_phase, ring_phase);
+    end else begin
+      $display("ring_tb: seed %0d, core clock %0d ps at phase %0d ps, ring clock phase %0d ps", seed, core_period,
+               core_phase, ring_phase);
+    end
+
+    // The ring reset cases rely on a ring clock of more than three core clocks
+    if (core_period < 2 || (!back_to_back && 3 * core_period >= RING_PERIOD)) begin
+      $fatal(1, "ring_tb: FAIL, core clock of %0d ps needs +back_to_back", core_period);
+    end
 
     fork
-      forever begin
-        #(CORE_PERIOD / 2);
-        clk = ~clk;
+      begin
+        if (core_phase % core_period != 0) begin
+          #(core_phase % core_period);
+        end
+        forever begin
+          #(core_period / 2);
+          clk = ~clk;
+          #(core_period - core_period / 2);
+          clk = ~clk;
+        end
       end
       begin
         #(ring_phase % RING_PERIOD + 1);
@@ -726,39 +843,52 @@ module ring_tb;
       fail("control output unknown after reset");
     end
 
-    // The first draw uses token 0, which the active state may hold after reset
-    run_draws("traffic", 30, 32'h0);
+    if (back_to_back) begin
+      offer_percent = 100;
+      ready_percent = 100;
+      issue_percent = 100;
+      run_back_to_back("back-to-back arms", 40);
+      ready_percent = 60;
+      run_back_to_back("back-to-back arms with ring_out stalls", 40);
+      if (arm_waits == 0) begin
+        fail("no arm waited for the acknowledge to fall");
+      end
+    end else begin
+      // The first draw uses token 0, which the active state may hold after reset
+      run_draws("traffic", 30, 32'h0);
 
-    // Slow issue keeps quads of the last draw at the head while the next arm waits
-    offer_percent = 95;
-    ready_percent = 30;
-    issue_percent = 5;
-    run_draws("traffic with ring_out and issue stalls", 12, random_next());
+      // Slow issue keeps quads of the last draw at the head while the next arm waits
+      offer_percent = 95;
+      ready_percent = 30;
+      issue_percent = 5;
+      run_draws("traffic with ring_out and issue stalls", 12, random_next());
 
-    offer_percent = 80;
-    ready_percent = 80;
-    issue_percent = 50;
-    ring_reset_with_arm("ring reset with an arm requested", 1'b0);
-    ring_reset_with_arm("ring reset as the head matches the arm", 1'b1);
-    core_reset_with_open_arm("core reset with an arm requested");
-    core_reset_with_acknowledge("core reset with the acknowledge high");
-    run_draws("traffic after the resets", 12, random_next());
+      offer_percent = 80;
+      ready_percent = 80;
+      issue_percent = 50;
+      ring_reset_with_arm("ring reset with an arm requested", 1'b0);
+      ring_reset_with_arm("ring reset as the head matches the arm", 1'b1);
+      core_reset_with_open_arm("core reset with an arm requested");
+      core_reset_with_acknowledge("core reset with the acknowledge high");
+      run_draws("traffic after the resets", 12, random_next());
 
-    // Every case must have been reached
-    if (head_copies == 0 || repeat_copies == 0) begin
-      fail($sformatf("copy rules not both reached: %0d head, %0d repeat", head_copies, repeat_copies));
-    end
-    if (withdrawals < 2 || releases < 1) begin
-      fail($sformatf("%0d withdrawals and %0d releases", withdrawals, releases));
-    end
-    if (first_ring_transfers < ring_resets || first_core_heads < core_resets) begin
-      fail("a reset was not followed by a transfer in its first cycle");
+      // Every case must have been reached
+      if (head_copies == 0 || repeat_copies == 0) begin
+        fail($sformatf("copy rules not both reached: %0d head, %0d repeat", head_copies, repeat_copies));
+      end
+      if (withdrawals < 2 || releases < 1) begin
+        fail($sformatf("%0d withdrawals and %0d releases", withdrawals, releases));
+      end
+      if (first_ring_transfers < ring_resets || first_core_heads < core_resets) begin
+        fail("a reset was not followed by a transfer in its first cycle");
+      end
     end
 
     $display("ring_tb: %0d bytes taken, %0d forwarded, %0d head copies, %0d repeat copies, %0d late copies",
              bytes_taken, bytes_forwarded, head_copies, repeat_copies, late_copies);
     $display("ring_tb: %0d releases, %0d withdrawals, %0d quads issued, %0d ring and %0d core resets",
              releases, withdrawals, quads_issued, ring_resets, core_resets);
+    $display("ring_tb: %0d arms waited for the acknowledge to fall, %0d ring clocks in all", arm_waits, wait_cycles);
     if (errors != 0) begin
       $fatal(1, "ring_tb: FAIL with %0d errors", errors);
     end
