@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -124,26 +124,35 @@ checks:
 function:
 	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/function
 
-# Continuous integration: model tests, own checks on bad inputs, function checks, the flow through
-# global placement with its checks, equivalence, the early sign-off and the floorplan check
+# Continuous integration: each stage runs in turn, and the run stops at the first that fails
+CI_STAGES := model-tests check-tests function ring-unit place equiv early floorplan own-checks
 ci:
-	@echo "ci: model tests"
+	@count=0; \
+	for stage in $(CI_STAGES); do \
+		echo "ci: $$stage"; \
+		$(MAKE) --no-print-directory ci-$$stage || { echo "ci: $$stage failed after $$count passed stages"; exit 1; }; \
+		count=$$((count + 1)); \
+	done; \
+	echo "ci: $$count of $(words $(CI_STAGES)) stages passed"
+
+ci-model-tests:
 	python3 -m pytest -q model
-	@echo "ci: own checks on good and bad inputs"
+
+ci-check-tests:
 	tests/run_check_tests.sh
-	@echo "ci: function checks"
-	$(MAKE) --no-print-directory function
-	@echo "ci: flow through global placement"
-	$(MAKE) --no-print-directory ci-place
-	@echo "ci: equivalence of the globally placed netlist"
-	$(MAKE) --no-print-directory equiv
-	@echo "ci: early sign-off on the placed design"
-	$(MAKE) --no-print-directory early
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) --no-print-directory check-floorplan
-	@echo "ci: clock gating, Vt mix and four-state checks"
-	$(MAKE) --no-print-directory checks
-	@echo "ci: 8 passed, 0 failed"
+
+ci-function: function
+
+ci-ring-unit:
+	tb/unit/ring/run.sh
+
+ci-equiv: equiv
+
+ci-early: early
+
+ci-floorplan: check-floorplan
+
+ci-own-checks: checks
 
 # Timing of a saved stage: make timing STAGE=3_place (4_cts, 5_1_grt, 6_final) TIMING_CORNER=slow (fast) MODE=func (shift)
 STAGE ?= 3_place
