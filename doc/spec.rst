@@ -131,6 +131,26 @@ Because t is even and the read-to-write offset is odd, both reads fall in
 even cycles and both writes in odd ones. The queue follows the same split.
 It is written in odd cycles and read in even ones.
 
+The testbench measures the read-to-write offset at the ports. At the end of
+the ``workload`` run, after its throughput window, it sends eight pairs of
+quads into an otherwise idle block with ``drain_ready`` high and no fills.
+Both quads of a pair go to one line, and the pairs cover the four header
+banks. The second quad issues in the cycle after the first one's word-1 write,
+and both drain at the same offset after issue. Given the word-1 read at t+2,
+the drain spacing is the read-to-write offset plus 3. The run fails on an
+offset over the limit in `Read-to-write latency`_ and prints the worst pair as
+``FIGURE read_to_write_worst_clocks``. A line released before its write would
+give the second quad stale data, which the drain check catches.
+
+The project's own monitor counts every word on the RTL. It runs beside the
+testbench as a second top (``tools/bench.sh --latency``), outside the
+sign-off, and reads ``chip_enable``, ``write_enable`` and ``address`` of the
+four cache bank wrappers and the testbench's fill handshake. It pairs each
+read with the next write of its word and takes a write with no open read as a
+fill word. A run fails on a count over the limit, a read left open longer, a
+second read of an open word, a stray write or an unknown port value. Reads
+and fill words in flight at a core reset are dropped.
+
 Bank mapping
 ~~~~~~~~~~~~
 
@@ -600,6 +620,9 @@ run's activity. The ratios are reported at SS with TT alongside.
    * - Throughput
      - two blends a clock (`Issue`_)
      - ``workload`` run, as a sign-off goal
+   * - Read-to-write latency
+     - `Read-to-write latency`_
+     - ``workload`` run, as a sign-off goal
 
 Verification
 ------------
@@ -615,9 +638,10 @@ these cases:
      - Traffic
      - Shows
    * - ``workload``
-     - one target, blending on, quads at the full rate on random banks
+     - one target, blending on, quads at the full rate on random banks,
+       then eight pairs of quads to one line on an idle block
      - ``FIGURE blends_per_clock`` of at least 2.0 over the sustained
-       window, full-load activity
+       window, full-load activity, ``FIGURE read_to_write_worst_clocks``
    * - ``one_bank``
      - as ``workload``, every quad on one header bank
      - ``FIGURE one_bank_blends_per_clock`` of at least 2.0

@@ -30,6 +30,7 @@ module rop_tb;
   localparam int FLAG_STREAM_PROBE = 4;
   localparam int FLAG_PACED = 5;
   localparam int FLAG_IN_FLIGHT_FILL = 6;
+  localparam int FLAG_LATENCY_PAIR = 7;
 
   // Control kinds
   localparam int CTRL_RESET = 1;
@@ -45,6 +46,10 @@ module rop_tb;
   // loaded in t+17, line in flight through t+15
   localparam int ISSUE_TO_DRAIN_CLOCKS = 17;
   localparam int LAST_IN_FLIGHT_CLOCK = 15;
+
+  // Word 1 of a line is read two clocks after issue, and written at most 14 clocks after that
+  localparam int WORD1_READ_CLOCK = 2;
+  localparam int READ_TO_WRITE_LIMIT = 14;
 
   localparam int MAX_REPORTED_ERRORS = 12;
 
@@ -137,6 +142,7 @@ module rop_tb;
   int tail_cycles = 0;
   int fill_bound = 0;
   int required_milli_blends = 0;
+  int latency_pairs = 0;
 
   // Progress shared by both clock domains
   int quad_next = 0;
@@ -177,6 +183,8 @@ module rop_tb;
   int tail_left = -1;
   longint calibrate_latency = -1;
   longint worst_fill_wait = -1;
+  longint worst_read_to_write = -1;
+  int latency_pairs_measured = 0;
   longint core_release_cycle = -1;
   bit quad_after_reset = 1'b0;
   bit fill_after_reset = 1'b0;
@@ -281,6 +289,7 @@ module rop_tb;
     tail_cycles = params[14];
     fill_bound = params[15];
     required_milli_blends = params[16];
+    latency_pairs = params[17];
     drain_mode = int'(params[11]);
     ring_out_mode = int'(params[12]);
     if (quad_count > 0) $readmemh({path, "quads.hex"}, quad_mem, 0, quad_count - 1);
@@ -382,6 +391,9 @@ module rop_tb;
     if (expect_rec[16 + FLAG_IN_FLIGHT_FILL]) begin
       check_in_flight_fill(int'(expect_rec[79:64]), quad_index);
     end
+    if (expect_rec[16 + FLAG_LATENCY_PAIR]) begin
+      check_latency_pair(quad_index);
+    end
     if (expect_rec[16 + FLAG_PACED] && drain_index > 0 && cycle - drain_time[drain_index - 1] > 2) begin
       fail($sformatf("quad %0d drained %0d clocks after the drain before it, in a stream that must run at the full rate",
                      quad_index, cycle - drain_time[drain_index - 1]));
@@ -452,6 +464,31 @@ module rop_tb;
     end
   endtask
 
+  // Infer the read-to-write latency from two quads in a row to one line on an idle block. The second
+  // issues in the cycle after the first one's word-1 write, and both drain at the same offset after issue.
+  task automatic check_latency_pair(input int quad_index);
+    longint spacing;
+    longint latency;
+    if (drain_index == 0 || drain_mem[drain_index - 1][11:0] !== drain_mem[drain_index][11:0]) begin
+      fail($sformatf("quad %0d of a latency pair does not follow a quad of its line", quad_index));
+      return;
+    end
+    if (!drain_on_time[drain_index - 1] || !drain_on_time[drain_index]) begin
+      fail($sformatf("quad %0d of a latency pair drained after drain_ready was low", quad_index));
+      return;
+    end
+    spacing = cycle - drain_time[drain_index - 1];
+    latency = spacing - WORD1_READ_CLOCK - 1;
+    latency_pairs_measured++;
+    if (latency > worst_read_to_write) worst_read_to_write = latency;
+    $display("[bench] quad %0d: drained %0d clocks after the quad before it on line %03h, read to write %0d clocks",
+             quad_index, spacing, drain_addr, latency);
+    if (latency > longint'(READ_TO_WRITE_LIMIT)) begin
+      fail($sformatf("quad %0d drained %0d clocks after the quad before it on its line, so a word is written %0d clocks after its read, limit %0d",
+                     quad_index, spacing, latency, READ_TO_WRITE_LIMIT));
+    end
+  endtask
+
   // Show where a stream that misses the full rate loses clocks
   task automatic print_drain_spacing(input int first, input int last);
     int spacing_count [longint];
@@ -509,6 +546,11 @@ module rop_tb;
     end
     if (worst_fill_wait >= 0) begin
       $display("FIGURE fill_wait_worst_clocks %0d", worst_fill_wait);
+    end
+    if (latency_pairs_measured != latency_pairs) begin
+      fail($sformatf("%0d of %0d latency pairs measured", latency_pairs_measured, latency_pairs));
+    end else if (latency_pairs > 0) begin
+      $display("FIGURE read_to_write_worst_clocks %0d", worst_read_to_write);
     end
     $display("FIGURE cycles %0d", cycle);
   endtask

@@ -25,6 +25,7 @@ FLAG_FILL_PROBE = 1 << 3
 FLAG_STREAM_PROBE = 1 << 4
 FLAG_PACED = 1 << 5
 FLAG_IN_FLIGHT_FILL = 1 << 6
+FLAG_LATENCY_PAIR = 1 << 7
 
 CONTROL_RESET = 1
 CONTROL_READY_MODE = 2
@@ -40,6 +41,9 @@ FIGURES = {"blends_per_clock": 1, "one_bank_blends_per_clock": 2, "backpressure_
 # Fill bound and full rate from the interface description
 FILL_BOUND_CLOCKS = 48
 FULL_RATE_MILLI_BLENDS = 2000
+
+# Pairs of quads to one line at the end of the workload run, each pair on an idle block
+LATENCY_PAIRS = 8
 
 # Fill stream: quads in the stream, and how many quads ahead of its quad each fill is offered
 FILL_STREAM_QUADS = 384
@@ -102,6 +106,7 @@ class Case:
         self.figure = 0
         self.window = (0, 0, 0)
         self.required_milli_blends = FULL_RATE_MILLI_BLENDS
+        self.latency_pairs = 0
         self.drain_mode = READY_HIGH
         self.ring_out_mode = READY_HIGH
         self.tail = 64
@@ -323,6 +328,7 @@ class Case:
         params[14] = self.tail
         params[15] = FILL_BOUND_CLOCKS
         params[16] = self.required_milli_blends
+        params[17] = self.latency_pairs
         files = {
             "params.hex": (params, 8),
             "quads.hex": (self.quads, QUAD_DIGITS),
@@ -514,6 +520,17 @@ def measure(case, figure, first, last, warmup=150, cooldown=50):
     case.window = (start, end, 4 * (end - start))
 
 
+def latency_pairs(case, token, count):
+    """Send quads in twos to one line on an idle block, so that the second waits for the first's write."""
+    lines = case.random.sample(range(128), count)
+    for pair, line in enumerate(lines):
+        bank = pair % 4
+        settled = case.settle()
+        case.quad(0, 15, bank, line, token, plain_color(case.rm, case.random), drains=settled)
+        case.quad(0, 15, bank, line, token, plain_color(case.rm, case.random), flags=FLAG_LATENCY_PAIR)
+    case.latency_pairs += count
+
+
 def corner_quads(case, corners, token, line_order):
     """Blend every corner in every channel of target 0, which holds RGBA16 float."""
     rm = case.rm
@@ -546,6 +563,9 @@ def case_workload(rm, name, seed):
     fill_lines(case, ALL_LINES, fmt=0)
     first, last = full_rate_stream(case, 1600, 0, ALL_LINES)
     measure(case, "blends_per_clock", first, last)
+
+    # Measure the read-to-write latency after the throughput window
+    latency_pairs(case, 0, LATENCY_PAIRS)
     return case
 
 

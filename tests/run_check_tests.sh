@@ -27,6 +27,34 @@ expect() {
   fi
 }
 
+# Run a check that must fail with a given message
+expect_message() {
+  local message=$1 name=$2
+  shift 2
+  local output status line
+  cases=$((cases + 1))
+  output=$("$@" 2>&1)
+  status=$?
+  line=$(printf '%s\n' "$output" | grep -F -m1 -- "$message")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "check-tests: ok    $name: FAIL as expected"
+    echo "check-tests:       $line"
+  else
+    wrong=$((wrong + 1))
+    echo "check-tests: WRONG $name: expected a failure that says '$message', got exit $status"
+    printf '%s\n' "$output" | tail -8 | sed 's/^/check-tests:       /'
+  fi
+}
+
+# Run the top-level bench on a copy of the RTL with a patch applied
+patched_bench() {
+  local patch=$1 copy=build/targets/patched_bench
+  shift
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r rtl "$copy/" || return 2
+  patch -s -d "$copy" -p1 < "$patch" || { echo "patch $patch does not apply"; return 2; }
+  BENCH_WORK=$copy/run tools/bench.sh --rtl-root "$copy" "$@"
+}
+
 # Clock-gating coverage
 expect PASS "clock gating, netlist with 9 of 10 flops gated" \
   python3 scripts/check_clock_gating.py $CASES/clock_gating/gated.v
@@ -83,6 +111,22 @@ expect FAIL "four-state, stand-in top with an unreset drain count" \
   tools/four_state.sh $CASES/four_state/rop_unreset_count.sv
 expect PASS "four-state, the RTL of design.json" \
   tools/four_state.sh
+
+# Read-to-write bound, at the ports in the bench and at the banks in the monitor
+expect PASS "read to write at the ports, workload on the RTL of design.json" \
+  tools/bench.sh workload
+expect PASS "read-to-write monitor, workload on the RTL of design.json" \
+  tools/bench.sh --latency workload
+expect_message "so a word is written 15 clocks after its read, limit 14" \
+  "read to write at the ports, two more stages behind each lane" \
+  patched_bench tests/cases/latency_stall.patch workload
+expect_message "blended write 15 clocks after its read, limit 14" \
+  "read-to-write monitor, two more stages behind each lane" \
+  patched_bench tests/cases/latency_stall.patch --latency workload
+
+# Ring node's wait for the acknowledge to fall
+expect FAIL "ring unit, ring node that raises a request before the acknowledge falls" \
+  env RUNS=0 PATCH=tests/cases/ring_no_wait.patch tb/unit/ring/run.sh
 
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
