@@ -21,11 +21,6 @@ foreach line [split [read $pairs] \n] {
 close $pairs
 set ::seconds [dict values $::follower]
 
-# Return the clock arrival at an instance pin in ps
-proc arrival {inst pin} {
-  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
 # Return the place of an instance in um
 proc place {inst} {
   set box [$inst getBBox]
@@ -56,9 +51,28 @@ proc order_near {flops} {
   return $ordered
 }
 
+# Take the branch nearest to the last place out of a list
+proc take_nearest {name} {
+  upvar 1 $name branches
+  set best 0
+  set best_distance 1e30
+  set index 0
+  foreach branch $branches {
+    lassign $branch net x y
+    set distance [expr {abs($x - $::last_x) + abs($y - $::last_y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set branch [lindex $branches $best]
+  set branches [lreplace $branches $best $best]
+  return $branch
+}
+
 # Return the scan units below a clock net in tree order
-# Branches go latest first, so that a link between branches runs from a later-clocked flop to an earlier one,
-# and neighbours in the order share as much of the tree as they can.
+# Neighbours on a chain then share their leaf or a near branch, so little of their clock paths differs.
 proc tree_order {net} {
   set branches {}
   set flops {}
@@ -73,21 +87,25 @@ proc tree_order {net} {
         lappend flops $inst
       }
     } elseif {[string match ICG* $master]} {
-      lappend branches [list [arrival $inst GCLK] [[$inst findITerm GCLK] getNet]]
+      lappend branches [list [[$inst findITerm GCLK] getNet] {*}[place $inst]]
     } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master]} {
-      lappend branches [list [arrival $inst Y] [[$inst findITerm Y] getNet]]
+      lappend branches [list [[$inst findITerm Y] getNet] {*}[place $inst]]
     }
   }
   if {[llength $flops]} {
-    set mean 0.0
+    set x 0.0
+    set y 0.0
     foreach inst $flops {
-      set mean [expr {$mean + [arrival $inst CLK]}]
+      lassign [place $inst] flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
     }
-    lappend branches [list [expr {$mean / [llength $flops]}] leaf]
+    lappend branches [list leaf [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
   }
   set units {}
-  foreach branch [lsort -real -decreasing -index 0 $branches] {
-    if {[lindex $branch 1] eq "leaf"} {
+  while {[llength $branches]} {
+    set branch [take_nearest branches]
+    if {[lindex $branch 0] eq "leaf"} {
       foreach inst [order_near $flops] {
         set unit [list $inst]
         if {[dict exists $::follower $inst]} {
@@ -96,7 +114,7 @@ proc tree_order {net} {
         lappend units $unit
       }
     } else {
-      lappend units {*}[tree_order [lindex $branch 1]]
+      lappend units {*}[tree_order [lindex $branch 0]]
     }
   }
   return $units
