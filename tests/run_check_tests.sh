@@ -84,6 +84,27 @@ expect FAIL "four-state, stand-in top with an unreset drain count" \
 expect PASS "four-state, the RTL of design.json" \
   tools/four_state.sh
 
+# Block abstract
+VIEWS=$CASES/views
+SCRATCH=$(mktemp -d)
+trap 'rm -rf "$SCRATCH"' EXIT
+expect PASS "abstract, keep-out opened around an M5 strap" \
+  python3 scripts/abstract_keepout.py --abstract $VIEWS/blocked.lef --shapes $VIEWS/strap.txt --out $SCRATCH/opened.lef
+expect PASS "abstract check, the abstract just opened" \
+  python3 scripts/check_lef.py $SCRATCH/opened.lef
+expect FAIL "abstract, M3 blocked over part of the die only" \
+  python3 scripts/abstract_keepout.py --abstract $VIEWS/partial_m3.lef --shapes $VIEWS/strap.txt --out $SCRATCH/partial.lef
+expect PASS "abstract check, keep-out open but for one M5 strap" \
+  python3 scripts/check_lef.py $VIEWS/open.lef
+expect FAIL "abstract check, keep-out closed on M3" \
+  python3 scripts/check_lef.py $VIEWS/closed_m3.lef
+expect FAIL "abstract check, every used layer blocked over the die" \
+  python3 scripts/check_lef.py $VIEWS/blocked.lef
+expect FAIL "abstract check, fill_valid on the west edge" \
+  python3 scripts/check_lef.py $VIEWS/fill_west.lef
+expect FAIL "abstract check, abstract cut short" \
+  python3 scripts/check_lef.py $VIEWS/truncated.lef
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
