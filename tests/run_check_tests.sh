@@ -105,6 +105,14 @@ expect FAIL "abstract check, fill_valid on the west edge" \
 expect FAIL "abstract check, abstract cut short" \
   python3 scripts/check_lef.py $VIEWS/truncated.lef
 
+# Timing models at the slow and fast corners
+expect PASS "timing models, small slow and fast models" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/fast.lib
+expect FAIL "timing models, fast model with the slow clock-to-output" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/fast_slow_outputs.lib
+expect FAIL "timing models, missing fast model" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/missing.lib
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
