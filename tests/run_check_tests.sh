@@ -113,6 +113,12 @@ expect FAIL "timing models, fast model with the slow clock-to-output" \
 expect FAIL "timing models, missing fast model" \
   python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/missing.lib
 
+# Stand-alone constraints
+expect PASS "stand-alone constraints, the shift mode" \
+  python3 scripts/plain_sdc.py --sdc constraints/rop_shift.sdc --latency $VIEWS/latency.txt --corner SS --out $SCRATCH/shift.sdc
+expect FAIL "stand-alone constraints, a mean arrival left over" \
+  python3 scripts/plain_sdc.py --sdc $VIEWS/arrival_left.sdc --latency $VIEWS/latency.txt --corner SS --out $SCRATCH/left.sdc
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
