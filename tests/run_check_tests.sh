@@ -119,6 +119,14 @@ expect PASS "stand-alone constraints, the shift mode" \
 expect FAIL "stand-alone constraints, a mean arrival left over" \
   python3 scripts/plain_sdc.py --sdc $VIEWS/arrival_left.sdc --latency $VIEWS/latency.txt --corner SS --out $SCRATCH/left.sdc
 
+# Scan listing
+expect PASS "scan listing, two chains with an inverting link" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_good.v --out $SCRATCH/chains.txt
+expect FAIL "scan listing, chain 0 cut after its first flop" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_open.v --out $SCRATCH/chains.txt
+expect FAIL "scan listing, chain 1 on both clocks" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_mixed.v --out $SCRATCH/chains.txt
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
