@@ -75,19 +75,91 @@ final: route
 		$(ORFS) do-final do-gds)
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, from the final constraints less the
-# driving cells, because those name the slow library.
-VIEWS := $(FLOW_BUILD)/views
-views: final
-	$(call stage,views,cat constraints/rop_func.sdc,final,\
-		cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb && cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef && \
-		grep -v "^set_driving_cell" $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc && \
-		$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow && \
-		$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast && \
-		mkdir -p $(VIEWS) && cp $(RESULTS)/6_final.gds $(VIEWS)/rop.gds && cp $(RESULTS)/rop.lef $(VIEWS)/rop.lef && \
-		cp $(RESULTS)/rop_slow.lib $(RESULTS)/rop_fast.lib $(VIEWS)/ && cp $(RESULTS)/6_final.v $(VIEWS)/rop.v && \
-		cp constraints/rop_func.sdc constraints/rop_shift.sdc $(VIEWS)/ && \
-		{ cp $(RESULTS)/6_final.spef $(VIEWS)/rop.spef 2>/dev/null || echo "views: no SPEF from the final report"; })
+# Each corner's timing model and stand-alone constraints come from a timer session with that corner alone,
+# because a session with both gave the fast model the slow clock-to-output. The power report comes from the
+# power runs rather than runs of its own.
+VIEWS := $(ROP_HOME)/build/views
+VIEW_WORK := $(FLOW_BUILD)/views
+VIEW_SOURCES := constraints/rop_func.sdc constraints/rop_shift.sdc flow/views_abstract.tcl flow/views_model.tcl \
+	flow/views_latency.tcl flow/views_readback.tcl scripts/abstract_keepout.py scripts/check_lef.py \
+	scripts/check_view_corners.py scripts/plain_sdc.py scripts/scan_listing.py scripts/scan_chains.py \
+	scripts/power_report.py scripts/power_ratios.py
+VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+views: final power
+	$(call stage,views,cat $(VIEW_SOURCES) $(STAMPS)/power.key,final,\
+		rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK) && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files && ls -l $(VIEWS))
+
+# Copy the views that the repository keeps from the last make views
+keep-views:
+	cp $(VIEWS)/rop.lef $(VIEWS)/rop_ss.lib $(VIEWS)/rop_ff.lib views/
+
+.PHONY: view-files keep-views
+view-files: $(VIEWS)/rop.gds $(VIEWS)/rop.lef $(VIEWS)/rop_ss.lib $(VIEWS)/rop_ff.lib $(VIEWS)/rop_scan_chains.txt \
+		$(VIEWS)/rop_power.txt $(foreach sdc,$(VIEW_SDCS),$(VIEW_WORK)/$(sdc).latency $(VIEWS)/rop_$(sdc).sdc \
+		$(VIEW_WORK)/$(sdc).readback)
+	python3 scripts/check_view_corners.py --slow $(VIEWS)/rop_ss.lib --fast $(VIEWS)/rop_ff.lib
+	python3 scripts/check_lef.py $(VIEWS)/rop.lef
+	@if grep -l -i -e "$(notdir $(PNR_EXE))" -e "$(SYNTH_EXE)" $(VIEWS)/rop.lef $(VIEWS)/rop_*.lib; then \
+		echo "views: FAIL the views above name a tool"; exit 1; fi
+
+# A timer session on the routed netlist with one corner: $(1) ss or ff
+view_corner = $(if $(filter ff,$(1)),FF,SS)
+view_timer = CORNER_LIBS="$(call orfs_value,$(if $(filter ff,$(1)),FAST,SLOW)_LIB_FILES)" \
+	LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	VIEW_NETLIST=$(VIEWS)/rop.v VIEW_SPEF=$(VIEWS)/rop.spef taskset -c $(CPUS) $(PNR_CMD)
+
+# Show a failed session's last lines
+view_log = > $(1) 2>&1 || { tail -20 $(1); echo "views: FAIL, log $(1)"; exit 1; }
+
+$(VIEWS)/rop.gds:
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/rop.v:
+	cp $(RESULTS)/6_final.v $@
+
+# The flow extracts one RC corner, the kit's only rules
+$(VIEWS)/rop.spef:
+	cp $(RESULTS)/6_final.spef $@
+
+$(VIEWS)/rop.lef:
+	@echo "views: abstract of the routed layout"
+	@VIEW_DB=$(RESULTS)/6_final.odb VIEW_ABSTRACT=$(VIEW_WORK)/abstract.lef VIEW_KEEPOUT=$(VIEW_WORK)/keepout.txt \
+		taskset -c $(CPUS) $(PNR_CMD) flow/views_abstract.tcl $(call view_log,$(VIEW_WORK)/abstract.log)
+	@grep "^abstract:" $(VIEW_WORK)/abstract.log
+	python3 scripts/abstract_keepout.py --abstract $(VIEW_WORK)/abstract.lef --shapes $(VIEW_WORK)/keepout.txt --out $@
+
+$(VIEWS)/rop_%.lib: $(VIEWS)/rop.v $(VIEWS)/rop.spef
+	@echo "views: timing model at $(call view_corner,$*)"
+	@VIEW_SDC=constraints/rop_func.sdc VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@ VIEW_LIBRARY=rop_$* \
+		VIEW_CORNER_NAME=$(call view_corner,$*) $(call view_timer,$*) flow/views_model.tcl $(call view_log,$(VIEW_WORK)/model_$*.log)
+	@grep "^model:" $(VIEW_WORK)/model_$*.log
+
+$(VIEWS)/rop_scan_chains.txt: $(VIEWS)/rop.v
+	python3 scripts/scan_listing.py --netlist $< --out $@
+
+$(VIEWS)/rop_power.txt:
+	python3 scripts/power_report.py --runs $(POWER_OUT) --out $@
+
+# Stand-alone constraints of each mode and corner, from the latency that the mode's own constraints find
+$(VIEW_WORK)/%.latency: $(VIEWS)/rop.v $(VIEWS)/rop.spef
+	@echo "views: clock latency of the $(firstword $(subst _, ,$*)) mode at $(call view_corner,$(lastword $(subst _, ,$*)))"
+	@VIEW_SDC=constraints/rop_$(firstword $(subst _, ,$*)).sdc VIEW_LATENCY=$@ \
+		$(call view_timer,$(lastword $(subst _, ,$*))) flow/views_latency.tcl $(call view_log,$(VIEW_WORK)/latency_$*.log)
+
+$(VIEWS)/rop_%.sdc: $(VIEW_WORK)/%.latency
+	python3 scripts/plain_sdc.py --sdc constraints/rop_$(firstword $(subst _, ,$*)).sdc --latency $< \
+		--corner $(call view_corner,$(lastword $(subst _, ,$*))) --out $@
+
+# Read each back on the routed netlist, with no warning allowed
+$(VIEW_WORK)/%.readback: $(VIEWS)/rop_%.sdc
+	@echo "views: reading back $(notdir $<)"
+	@VIEW_SDC=$< VIEW_LATENCY=$(VIEW_WORK)/$*.latency \
+		$(call view_timer,$(lastword $(subst _, ,$*))) flow/views_readback.tcl $(call view_log,$@.log)
+	@grep "^readback:" $@.log
+	@awk '/^readback: reading/ {on = 1} /^readback: timed/ {on = 0} on && tolower($$0) ~ /warning|error/ {print; bad = 1} \
+		END {if (bad) print "views: FAIL warnings while reading $<"; exit bad}' $@.log
+	@touch $@
 
 # Core outline from the synthesized area, for flow/config.mk
 outline: synth
