@@ -95,6 +95,19 @@ what = "unread_input"
 names = ["fill_addr[9]", "fill_addr[10]", "fill_addr[11]"]
 reason = "the target field of a fill address is not stored, because a cache line's contents do not depend on it"
 
+# Views that the repository keeps for the chip, as make views writes them from the layout that the run judges
+[[rebuilt]]
+committed = "views/rop.lef"
+built = "build/views/rop.lef"
+
+[[rebuilt]]
+committed = "views/rop_ss.lib"
+built = "build/views/rop_ss.lib"
+
+[[rebuilt]]
+committed = "views/rop_ff.lib"
+built = "build/views/rop_ff.lib"
+
 # Bumps in a checkerboard on the M9 strap pairs, 21.6 um apart across and 40 um up, VDD and VSS alternating.
 # Each bump feeds its own rail's strap at its centre and 8 um above and below, under a 16 um pad.
 # The Liberty views already charge each SRAM clock pin 1.345 pJ an edge, 3.03 mW at 1.126 GHz, which is above the

@@ -127,6 +127,12 @@ expect FAIL "scan listing, chain 0 cut after its first flop" \
 expect FAIL "scan listing, chain 1 on both clocks" \
   python3 scripts/scan_listing.py --netlist $VIEWS/scan_mixed.v --out $SCRATCH/chains.txt
 
+# Views that the repository keeps
+expect PASS "abstract check, the committed abstract" \
+  python3 scripts/check_lef.py views/rop.lef
+expect PASS "timing models, the committed SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/rop_ss.lib --fast views/rop_ff.lib
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
