@@ -127,6 +127,54 @@ expect_message "blended write 15 clocks after its read, limit 14" \
 # Ring node's wait for the acknowledge to fall
 expect FAIL "ring unit, ring node that raises a request before the acknowledge falls" \
   env RUNS=0 PATCH=tests/cases/ring_no_wait.patch tb/unit/ring/run.sh
+# Block abstract
+VIEWS=$CASES/views
+SCRATCH=$(mktemp -d)
+trap 'rm -rf "$SCRATCH"' EXIT
+expect PASS "abstract, keep-out opened around an M5 strap" \
+  python3 scripts/abstract_keepout.py --abstract $VIEWS/blocked.lef --shapes $VIEWS/strap.txt --out $SCRATCH/opened.lef
+expect PASS "abstract check, the abstract just opened" \
+  python3 scripts/check_lef.py $SCRATCH/opened.lef
+expect FAIL "abstract, M3 blocked over part of the die only" \
+  python3 scripts/abstract_keepout.py --abstract $VIEWS/partial_m3.lef --shapes $VIEWS/strap.txt --out $SCRATCH/partial.lef
+expect PASS "abstract check, keep-out open but for one M5 strap" \
+  python3 scripts/check_lef.py $VIEWS/open.lef
+expect FAIL "abstract check, keep-out closed on M3" \
+  python3 scripts/check_lef.py $VIEWS/closed_m3.lef
+expect FAIL "abstract check, every used layer blocked over the die" \
+  python3 scripts/check_lef.py $VIEWS/blocked.lef
+expect FAIL "abstract check, fill_valid on the west edge" \
+  python3 scripts/check_lef.py $VIEWS/fill_west.lef
+expect FAIL "abstract check, abstract cut short" \
+  python3 scripts/check_lef.py $VIEWS/truncated.lef
+
+# Timing models at the slow and fast corners
+expect PASS "timing models, small slow and fast models" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/fast.lib
+expect FAIL "timing models, fast model with the slow clock-to-output" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/fast_slow_outputs.lib
+expect FAIL "timing models, missing fast model" \
+  python3 scripts/check_view_corners.py --slow $VIEWS/slow.lib --fast $VIEWS/missing.lib
+
+# Stand-alone constraints
+expect PASS "stand-alone constraints, the shift mode" \
+  python3 scripts/plain_sdc.py --sdc constraints/rop_shift.sdc --latency $VIEWS/latency.txt --corner SS --out $SCRATCH/shift.sdc
+expect FAIL "stand-alone constraints, a mean arrival left over" \
+  python3 scripts/plain_sdc.py --sdc $VIEWS/arrival_left.sdc --latency $VIEWS/latency.txt --corner SS --out $SCRATCH/left.sdc
+
+# Scan listing
+expect PASS "scan listing, two chains with an inverting link" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_good.v --out $SCRATCH/chains.txt
+expect FAIL "scan listing, chain 0 cut after its first flop" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_open.v --out $SCRATCH/chains.txt
+expect FAIL "scan listing, chain 1 on both clocks" \
+  python3 scripts/scan_listing.py --netlist $VIEWS/scan_mixed.v --out $SCRATCH/chains.txt
+
+# Views that the repository keeps
+expect PASS "abstract check, the committed abstract" \
+  python3 scripts/check_lef.py views/rop.lef
+expect PASS "timing models, the committed SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/rop_ss.lib --fast views/rop_ff.lib
 
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
