@@ -29,16 +29,14 @@ proc inside {box} {
 # Write the abstract with every used layer blocked
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
 
-# List the metal in the keep-out: special wires, signal wires and their vias, and any cell
+# List the metal in the keep-out on every layer: special wires, signal wires and their vias, and any cell
 set out [open $::env(VIEW_KEEPOUT) w]
 puts $out "keepout $x0 $y0 $x1 $y1 $dbu"
 set count 0
 proc shape {layer box owner} {
-  global out count open_layers
-  if {$layer in $open_layers} {
-    puts $out "shape $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner"
-    incr count
-  }
+  global out count
+  puts $out "shape $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner"
+  incr count
 }
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -104,6 +102,5 @@ foreach inst [$block getInsts] {
   }
 }
 close $out
-puts [format "abstract: keep-out %.3f %.3f %.3f %.3f um, %d shapes of the block on %s inside it" \
-  [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
-  $count [join $open_layers ", "]]
+puts [format "abstract: keep-out %.3f %.3f %.3f %.3f um, %d shapes of the block inside it" \
+  [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $count]
