@@ -160,3 +160,36 @@ runs are named as in the specification.
      - ``fills`` run, whose fill stream reached 0.8885 blends a clock
        with one fill at a time and 2.0 with two (run record
        ``fill_rate``)
+   * - DR-16
+     - The read-issue-to-write bound of 14 clocks rests on the pipeline
+       table alone. A write stage that slips by two clocks would keep the
+       data and the rate right, so no run would show it.
+     - moderate
+     - The ``workload`` run ends with eight pairs of quads to one line on
+       an idle block and turns their drain spacing into the word-1 latency
+       (13 clocks). An own monitor counts every blended word at the bank
+       wrappers on the RTL. A copy with two more stages behind each lane
+       fails both.
+     - ``workload`` run (goal ``bench_read_to_write_worst_clocks``), the
+       check tests (run record ``read_to_write``)
+   * - DR-17
+     - Chains stitched by place before the clock tree join flops under
+       different leaves, so 3,311 scan links took 3,649 hold buffers that
+       also load the flops' outputs in the functional mode.
+     - minor
+     - The chains are stitched again after the tree in its own order, so
+       neighbors share their leaf or a near branch. 25 buffers remain on
+       scan links. The links are longer, and full-load power rose 0.8%.
+     - ``make hold-buffers``, the scan flush, the third sign-off (run
+       record ``scan_restitch``)
+   * - DR-18
+     - The ring node's wait for the acknowledge to fall before a new
+       request is never run at the block's clocks, so a node that skipped
+       it would pass every test while a slower core clock, which the
+       crossing allows, copies a changing shadow.
+     - moderate
+     - The ring unit bench gained eight runs with the core clock at 10.4
+       to 18.3 ns and arms sent back to back. 334 of 640 arms waited, and
+       each took effect once. No RTL change was needed.
+     - ``tb/unit/ring/run.sh`` in CI, the check test with the node that
+       does not wait (run record ``ring_wait``)

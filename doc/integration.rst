@@ -9,31 +9,102 @@ The ports and their behavior are defined in the interface document
 (``interface.rst``), and the plan behind them in the specification
 (``spec.rst``).
 
-Ports and budgets
------------------
+Unless a figure names another run, the figures below come from the third
+whole sign-off (``runs/signoff_third.rst``) on the routed layout of commit
+``407de1c``. The hand-off views are built from the same layout.
 
-============================== ====== ============ ==========================
-Ports                          Edge   Clock        Outside budget (func)
-============================== ====== ============ ==========================
-``quad_*``                     west   ``clk``      470 ps in and out
-``fill_*``, ``drain_*``        east   ``clk``      330 ps in and out
-``ring_in_*``, ``ring_out_*``  south  ``ring_clk`` 1.6 ns in and out
-``ring_clk``, ``ring_rst_n``   south
-``clk``, ``rst_n``             north
-``scan_en``, ``scan_in``,      north  both         none in the functional mode
+Outline and pins
+----------------
+
+The die is 166.536 x 247.59 um (41,232.6 um2), with its origin at the lower
+left corner and the core 2.16 um inside each edge. Pins sit on the die edge.
+Positions are measured along the edge from the origin.
+
+============================== ====== ======= ==========================
+Pins                           Edge   Layer   Position (um)
+============================== ====== ======= ==========================
+``quad_color[255:0]``          west   M6      y 136.8 to 169.4
+``quad_color[511:256]``        west   M6      y 78.2 to 110.8
+``quad_header``,               west   M4      y 117.6 to 122.3
+``quad_valid``, ``quad_ready``
+``fill_*``                     east   M4      y 0.8 to 246.7
+``drain_*``                    east   M4      y 27.6 to 215.0
+``ring_in_*``, ``ring_out_*``, south  M5      x 73.2 to 80.9
+``ring_clk``, ``ring_rst_n``
+``clk``, ``rst_n``             north  M5      x 98.2 and 138.0
+``scan_en``, ``scan_in``,      north  M5      x 28.6 to 164.1
 ``scan_out``
-============================== ====== ============ ==========================
+``VDD``, ``VSS``               top    M9      straps across the die
+============================== ====== ======= ==========================
 
-Budgets count from the mean clock arrival at the block's registers. Drive
-every input with no more than a BUFx4 (RVT) and load every output with at
-least 5 fF, as the block was timed that way. The upper part of the west edge
-carries source 0 of ``quad_color`` and the lower part source 1, with the
-header and handshake between them at mid-height.
+``quad_color`` bit n of source 0 sits 1.0 + 0.128 n um above the keep-out's
+top edge, and bit n of source 1 as far below its bottom edge. The LEF
+abstract gives every pin's exact shape.
 
-``clk`` runs at 888 ps, and ``ring_clk`` at 4 ns, asynchronous to it. Every
+Clocks
+------
+
+``clk`` runs at 888 ps, and ``ring_clk`` at 4 ns, asynchronous to it. In scan
+shift both clocks run at 10 ns with ``scan_en`` high. Each clock has its own
+tree from its pin. Balance your clock to the block's pin with these insertion
+delays, the mean arrival at the block's registers from its clock pin:
+
+=============== ========= ========= ========= ==============================
+Clock           SS        TT        FF        Skew at registers (SS)
+=============== ========= ========= ========= ==============================
+``clk``         319 ps    234 ps    185 ps    46 ps
+``ring_clk``    202 ps    143 ps    110 ps
+=============== ========= ========= ========= ==============================
+
+The port registers are within 25.1 ps of the mean arrival. The SRAM clock
+pins hang on the register tree, at the depth of the nearest register leaf.
+
+The two clocks meet only in the arm handshake. The ring node raises a level
+request that a two-flop synchronizer samples on ``clk``, and the core answers
+with a level acknowledge that a two-flop synchronizer samples on
+``ring_clk``. The shadow state that the core copies holds still from the
+request until the acknowledge. Any ratio of the two clocks is allowed. Every
 slice on the ring must get the same ``ring_clk``, because the ring hops
-between slices are timed on it. In scan shift both clocks run at 10 ns with
-``scan_en`` high.
+between slices are timed on it.
+
+Port budgets
+------------
+
+============================== ============ ==================================
+Ports                          Clock        Outside budget (func)
+============================== ============ ==================================
+``quad_*``                     ``clk``      470 ps in and out
+``fill_*``, ``drain_*``        ``clk``      330 ps in and out
+``rst_n``                      ``clk``      444 ps in
+``ring_in_*``, ``ring_out_*``  ``ring_clk`` 1.6 ns in and out
+``ring_rst_n``                 ``ring_clk`` 1.6 ns in
+``scan_in``, ``scan_out``      both         355 ps in and out on ``clk``,
+                                            1.6 ns on ``ring_clk`` (chain 7)
+============================== ============ ==================================
+
+Budgets count from the mean clock arrival at the block's registers, which is
+the insertion delay above. The hold budget of every input is 0 ps from that
+arrival. Drive every input with no more than a BUFx4 (RVT) and load every
+output with at least 5 fF, as the block was timed that way. The stand-alone
+SDC of each mode in the hand-off views gives these budgets as numbers, with
+the latency that they assume.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Assert both at
+power-up and hold each low for at least four cycles of its own clock. Either
+can be asserted alone:
+
+- After a core reset (``rst_n``), arm again. The shadow keeps its fields, so
+  an arm packet with the next draw's token is enough. Quads, fills and
+  drains that had not left the block are lost, and lines that had a quad or
+  a fill in progress must be filled again before use.
+- After a ring reset (``ring_rst_n``), send the state of every target again
+  and arm it with a new token, because the shadow is cleared. The active
+  draw carries on.
+
+While a reset is low, the ports that it covers take no transfer.
 
 Export crossbar
 ---------------
@@ -66,70 +137,122 @@ stops. Tie it high or return the bytes to the source.
 L2 slice
 --------
 
+The L2 slice owns line allocation and misses. It must do three things:
+
+- Count drains. Every quad with a nonzero coverage mask and a bound target
+  gives exactly one drain, also when its write mask is zero, and no other
+  quad gives one. Drains leave in issue order, and ``drain_addr`` carries
+  the quad's target.
 - Send a fill of a line only after the drains of all earlier quads of that
-  line have come back. Only quads with a nonzero coverage mask and a bound
-  target give a drain, and each gives exactly one, so you can count them.
-  A fill that overtakes such a drain would let the old pixels land in the
-  new tile.
-- Allocate successive lines with alternating bank bit 0 (``fill_addr[7]``)
+  line have come back. A fill that overtakes such a drain would let the old
+  pixels land in the new tile.
+- Allocate successive lines with alternating bank bit 0 (``fill_addr[7]``),
   and send each fill ahead of the first quad of its line. The block then
   keeps the full rate with one fill per quad. Lines that share bank bit 0
-  leave a fill no free bank while quads stream, and the block holds issue
-  to write it.
-- Drains leave in issue order, and ``drain_addr`` carries the quad's
-  target. The target field of ``fill_addr`` is not stored.
-- ``drain_ready`` may change in any cycle.
+  leave a fill no free bank while quads stream, and the block holds issue to
+  write it.
 
-Resets
-------
+The target field of ``fill_addr`` is not stored. ``drain_ready`` may change in
+any cycle.
 
-Assert both resets at power-up. Hold each reset low for at least four
-cycles of its own clock. Either can be asserted alone:
+Monitor keep-out
+----------------
 
-- After a core reset (``rst_n``), arm again. The shadow keeps its fields, so
-  an arm packet with the next draw's token is enough. Quads, fills and
-  drains that had not left the block are lost, and lines that had a quad or
-  a fill in progress must be filled again before use.
-- After a ring reset (``ring_rst_n``), send the state of every target again
-  and arm it with a new token, because the shadow is cleared. The active
-  draw carries on.
+The area x 40.0 to 64.0 um, y 111.795 to 135.795 um (die coordinates) is kept
+for the chip's process and thermal monitor. It holds no cell of the block and
+no block signal on M1 to M5. These cross it:
+
+- block signals on M6 and M7, among them the header and handshake wires from
+  the west edge
+- the block's power straps on M6 to M9
+
+The LEF abstract leaves the area open on M1 to M5 and shows the straps that
+cross it.
 
 Supply
 ------
 
-The block has its own grid, with M1 and M2 rails, straps up to M7 and an M8
-and M9 mesh that carries power alone. The chip must feed each supply net at
-bumps on the block's M9 straps, assumed every 50 um in both directions. The
-block's static drop of at most 3% per rail is its share of the chip's
-budget, so the drop of the chip's own grid adds to it.
+``VDD`` and ``VSS`` are the block's only supply pins, on its M9 straps. The
+block has its own grid: M1 and M2 rails, straps on M5, M6 and M7, and an M8
+and M9 mesh that carries power alone. The IR figure assumes bumps in a
+checkerboard on the M9 strap pairs, each feeding its own net's strap at its
+center and 8 um above and below it, under a 16 um pad:
 
-The area 24 x 24 um at 40 um from the west edge and mid-height holds no
-cells of the block and no block signal on M1 to M5. It is kept for the
-chip's process and thermal monitor. Block signals cross it on M6 and M7.
+======= ================================== =================================
+Net     Columns (x, um)                    Bump centers (y, um)
+======= ================================== =================================
+VDD     6.76, 49.96, 93.16, 136.36         20, 100, 180
+VDD     28.36, 71.56, 114.76, 157.96       60, 140, 220
+VSS     4.16, 47.36, 90.56, 133.76         60, 140, 220
+VSS     25.76, 68.96, 112.16, 155.36       20, 100, 180
+======= ================================== =================================
 
-SRAM figures
-------------
+With these feed points and the full-load activity at TT, the block's own
+static drop is 2.55% of the supply (17.9 mV). The limit of 3% is shared with
+the chip, so the chip's grid and bumps may add at most 0.45% up to the
+block's feed points. If you feed the block at fewer points, its own drop
+rises and the figure must be taken again.
+
+Scan
+----
+
+Scan is full. Every flop is a scan flop with its scan input muxed in front of
+its data input, and ``scan_en`` high selects it and opens every clock gate.
+The chains invert at each flop, because the scan flop has only an inverted
+output. Shift both clocks at 10 ns with ``scan_en`` high.
+
+======= ============ ====== ==========================
+Chain   Clock        Flops  Ports
+======= ============ ====== ==========================
+0 to 6  ``clk``      2,374  ``scan_in[n]``,
+        or 2,375            ``scan_out[n]``
+7       ``ring_clk`` 878    ``scan_in[7]``, ``scan_out[7]``
+======= ============ ====== ==========================
+
+The chain listing of the hand-off views gives each chain's order for the
+tester. Chains 0 to 6 follow the clock tree, so their lengths come from the
+layout. The scan ports are part of the RTL's port list, and their outputs are
+driven low until the chains are stitched.
+
+Estimates
+---------
 
 The seven SRAMs are the kit's placeholder macros with typical views only.
 Their timing carries a 10% derate at every corner. In the IR analysis each
 one draws its Liberty power or the floor of 3 mW a bank and 2 mW a buffer,
 whichever is higher. Every SRAM timing and power figure in the hand-off is
-therefore an estimate, and must be checked again when production memories
+therefore an estimate, and must be taken again when production memories
 replace them.
 
 Hand-off views
 --------------
 
-The Makefile builds these from a clean checkout:
+``make views`` writes the views of the routed layout into ``build/views``:
 
-==================== ======================================================
-View                 Content
-==================== ======================================================
-GDS                  the routed block with the macros merged
-LEF                  abstract with pins, blockages and the M9 supply straps
-Liberty SS, FF       timing models of the block at the slow and fast corner
-Netlist              the scan-inserted, routed netlist
-SPEF                 extracted parasitics of the routed block
-SDC                  constraints for the functional and shift modes
-Power report         standard-cell and SRAM power, SRAM rows as estimates
-==================== ======================================================
+============================== ===============================================
+File                           Content
+============================== ===============================================
+``rop.gds``                    the routed block, the SRAMs as empty cells
+``rop.lef``                    abstract: size, pins, and obstructions that
+                               leave the keep-out open on M1 to M5 and show
+                               the block's own metal above it on M6 to M9
+``rop_ss.lib``, ``rop_ff.lib`` timing models at SS and FF, each written with
+                               that corner alone and without driving cells
+``rop.v``                      the scan-inserted routed netlist
+``rop_scan_chains.txt``        each chain's ports, clock, length, polarity and
+                               flop order
+``rop.spef``                   parasitics of the one RC corner that the flow
+                               extracts, from the kit's only rules
+``rop_<mode>_<corner>.sdc``    stand-alone constraints for the modes func and
+                               shift at the corners ss and ff, the port
+                               budgets as plain delays
+``rop_power.txt``              idle, partial and full-load power at SS and TT
+                               with the ratios, SRAM rows as estimates
+============================== ===============================================
+
+The constraints give each port's budget as a delay from the clock edge at the
+port, with the latency of this layout that they assume stated in the file, so
+they hold for this layout only. The views stage reads each file back on the
+routed netlist and fails on any error or warning. The abstract and both timing
+models are also kept in ``views/``, and the sign-off's rebuilt check proves
+them equal to the ones built from the layout that it judges.

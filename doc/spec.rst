@@ -487,9 +487,10 @@ Power plan
 
 The standard cells are fed by M1 and M2 rails, with vertical and horizontal
 straps up to M7. M8 and M9 form a mesh that carries power alone, and signal
-routing stays on M1 to M7. Each supply net is fed at bump points on its M9
-straps, every 50 um in both directions, and its static drop must stay
-within 3% of the supply.
+routing stays on M1 to M7. Each supply net is fed at bumps on its M9
+straps, in a checkerboard of columns 21.6 um apart and rows 40 um apart with
+VDD and VSS alternating, and its static drop must stay within 3% of the
+supply. ``doc/integration.rst`` lists the feed points.
 
 The grid is sized for the SRAMs' Liberty power. Each SRAM clock pin costs
 1.345 pJ an edge, or 3.03 mW at the full clock, and the eight clock pins
@@ -563,7 +564,12 @@ Scan
 Scan is full, with synchronous resets. Every flop becomes a scan flop after
 the floorplan. Each chain holds flops of one clock domain, so no chain
 crosses between the clocks: chains 0 to 6 on ``clk`` and chain 7 on
-``ring_clk``. The chains are stitched by location after global placement.
+``ring_clk``. The chains are stitched by location after global placement, so
+that placement and the early checks see whole chains, and stitched again
+after the clock tree in the tree's own order, so that neighbors on a chain
+share their leaf or a near branch and their links need no hold buffer
+(run record ``scan_restitch``). Each synchronizer's first stage is chained
+straight into its second stage.
 In shift mode ``scan_en`` opens every clock gate through its test enable,
 and ``scan_en`` gets its own buffer tree. Chain lengths are in the run
 records.

@@ -1,25 +1,26 @@
 name,figure,value
 rop,bench_backpressure_blends_per_clock,2
 rop,bench_blends_per_clock,2
-rop,bench_cycles,4305
+rop,bench_cycles,4625
 rop,bench_draw_switch_clocks,2
 rop,bench_draw_switch_worst_clocks,2
 rop,bench_fill_stream_blends_per_clock,2
 rop,bench_fill_wait_worst_clocks,2
 rop,bench_one_bank_blends_per_clock,2
 rop,bench_partial_blends_per_clock,0.5
+rop,bench_read_to_write_worst_clocks,13
 rop,bench_window_end_ns,3676.3
 rop,bench_window_start_ns,1191.7
-rop,cell_area_um2,13961.5
+rop,cell_area_um2,13755.6
 rop,core_area_um2,39462.3
 rop,die_area_um2,41232.6
 rop,excepted_endpoints,3472
 rop,exceptions,14
-rop,hold_slack_ns,0.008612
+rop,hold_slack_ns,0.011606
 rop,max_delays_ns,0.888
 rop,period_ns,0.888
-rop,power_mw,71.043
-rop,setup_slack_ns,0.017438
+rop,power_mw,71.1157
+rop,setup_slack_ns,0.024651
 rop,synth_cells,76845
 rop,timed_endpoints,73308
-rop,wire_length_um,542437
+rop,wire_length_um,568944
