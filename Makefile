@@ -250,15 +250,18 @@ image:
 	STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def STAGE_IMAGE=$(FLOW_BUILD)/rop_$(STAGE).png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
-# Whole sign-off, then the own checks of the targets that it does not measure
+# Whole sign-off, then the own checks of the targets that it does not measure: make signoff SIGNOFF_ARGS=--release
+# for a release
+SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
-	status=0; \
-	signoff run signoff/rop.toml || status=1; \
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory image STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(FLOW_BUILD)/rop_6_final.def || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(SCAN_FLUSH_CMD) --netlist $(RESULTS)/6_final.v --listing $(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
+	echo "signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

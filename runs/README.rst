@@ -25,3 +25,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "read-to-write latency", "357a01d", "bench and own monitor", "n/a", "n/a", "n/a", "n/a", "n/a", "13 clocks", "read_to_write.rst"
    "third layout, routed", "407de1c", "GDS", "+14.0", "0", "+11.6 (FF)", "23 edges (free tracks)", "0", "utilization 58.0%", "scan_restitch.rst"
    "third sign-off", "407de1c", "whole sign-off, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,756 um2", "signoff_third.rst"
+   "third power", "407de1c", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_third.rst"

@@ -127,6 +127,7 @@ expect_message "blended write 15 clocks after its read, limit 14" \
 # Ring node's wait for the acknowledge to fall
 expect FAIL "ring unit, ring node that raises a request before the acknowledge falls" \
   env RUNS=0 PATCH=tests/cases/ring_no_wait.patch tb/unit/ring/run.sh
+
 # Block abstract
 VIEWS=$CASES/views
 SCRATCH=$(mktemp -d)
