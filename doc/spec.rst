@@ -685,9 +685,13 @@ these cases:
      - random draws, fills, line reuse and stalls
      - the model's pixels
 
-The project's own scripts add a scan shift simulation through every chain
-and a short four-state simulation in which no control output is unknown
-after reset.
+The project's own scripts add a scan shift simulation through every chain,
+a short four-state simulation in which no control output is unknown after
+reset, the read-to-write monitor described under the pipeline, and unit
+benches of the lane, the control path and the ring. Half of the ring unit
+runs clock the core at 10.4 to 18.3 ns against the 4 ns ring clock and send
+arms back to back, so that the ring node holds a new request until the
+previous acknowledge has fallen (run record ``ring_wait``).
 
 The order of quads, fills, write-backs and state switches on one line is
 model-checked in Murphi (``make model``), in two models at the smallest
@@ -696,4 +700,5 @@ that a state does not expect as an error. The other steps the issue and
 write-back pipeline cycle by cycle, with its in-flight table, bank slots,
 fill scheduler and drain credits and only the stalls stated above. Both
 check ownership, data, order and deadlock, and each counterexample becomes
-a testbench case. No model result is recorded yet.
+a testbench case. Their results, and what each model leaves out, are in
+``doc/protocol_models.rst``.
