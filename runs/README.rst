@@ -26,3 +26,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "third layout, routed", "407de1c", "GDS", "+14.0", "0", "+11.6 (FF)", "23 edges (free tracks)", "0", "utilization 58.0%", "scan_restitch.rst"
    "third sign-off", "407de1c", "whole sign-off, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,756 um2", "signoff_third.rst"
    "third power", "407de1c", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_third.rst"
+   "release 1.0", "c6cd64d", "clean clone, make signoff with --release, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,756 um2", "release_1_0.rst"
