@@ -87,9 +87,9 @@ placed cells                        93,324             90,303
 cell area                           13,961 um2         13,756 um2
 SLVT share of cells                 5.9%               8.2%
 wire length                         542 mm             569 mm
-setup slack, func, SS               +17.4 ps           +24.7 ps
+setup slack, func, SS / FF          +17.4 / +212 ps    +24.7 / +204 ps
 hold slack, func, SS / FF           +25.6 / +8.6 ps    +30.5 / +11.6 ps
-setup slack, shift, SS              +141 ps            +145 ps
+setup slack, shift, SS / FF         +141 / +485 ps     +145 / +482 ps
 hold slack, shift, SS / FF          +25.6 / +8.6 ps    +30.5 / +11.6 ps
 standard cells, full load, SS       36.97 mW           37.26 mW
 idle / full load, SS                6.6%               6.9%
