@@ -20,7 +20,7 @@ Cause
 -----
 
 The chains were stitched by place after global placement, before the clock
-tree, in vertical bands. Neighbours in a band often sit under different leaf
+tree, in vertical bands. Neighbors in a band often sit under different leaf
 buffers or clock gates, so a link's launch and capture share only the upper
 part of the tree. The skew between two leaves, and the 5% derate on the part
 of about 300 ps of insertion that they do not share, then outweigh clock to
@@ -41,7 +41,7 @@ Fix
 built and before timing repair. It walks each clock tree depth first from its
 port, through buffers and clock gates. At each net it takes the branch
 nearest to where the chain stands, and within a leaf it orders the flops by
-nearest neighbour. Chain neighbours then share their leaf or a near branch.
+nearest neighbor. Chain neighbors then share their leaf or a near branch.
 The core domain's order is cut into seven chains of equal length and the
 ring domain keeps the eighth, so the chains keep their clock domains and
 their balance (2,374 or 2,375 flops, and 878). Each synchronizer's first
