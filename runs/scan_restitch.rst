@@ -67,6 +67,14 @@ tree, nearest branch first      25           7,269          52 mm
 The last is kept, because the longer links of the latest-first order toggle
 with their flops in the functional mode.
 
+One trial run failed: with the new stitch it read the placement listing
+``scan_chains.txt``, which an earlier trial had already rewritten, so the
+chains' old ends were wrong. The routed floorplan check found 0 flops on
+every chain and the scan flush failed on all eight (``walking one never
+seen``). The placement stitch now writes ``scan_chains_placed.txt``, which
+only it writes, and the stitch after the tree writes ``scan_chains.txt``.
+Both checks then passed on the next run.
+
 Results
 -------
 
