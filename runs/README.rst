@@ -23,7 +23,7 @@ of the last whole sign-off run, written by its ``--record`` option.
    "RTL freeze", "6090229", "outline fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "die 41,232.6 um2", "rtl_freeze.rst"
    "ring wait", "87bdc86", "ring unit bench, 16 runs", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "ring_wait.rst"
    "read-to-write latency", "357a01d", "bench and own monitor", "n/a", "n/a", "n/a", "n/a", "n/a", "13 clocks", "read_to_write.rst"
-   "scan stitch trials", "407de1c", "routed, four orders; one run FAIL (chains cut, scan flush)", "+14.0 to +14.9", "0", "+10.5 to +11.6 (FF)", "n/a", "0", "n/a", "scan_restitch.rst"
+   "scan stitch trials", "407de1c", "routed, four orders; one run FAIL (chains cut, scan flush)", "+14.0 to +17.7", "0", "+10.5 to +11.6 (FF)", "n/a", "0", "n/a", "scan_restitch.rst"
    "third layout, routed", "407de1c", "GDS", "+14.0", "0", "+11.6 (FF)", "23 edges (free tracks)", "0", "utilization 58.0%", "scan_restitch.rst"
    "third sign-off", "407de1c", "whole sign-off, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,756 um2", "signoff_third.rst"
    "third power", "407de1c", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_third.rst"
