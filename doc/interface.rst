@@ -275,6 +275,37 @@ kept in the inputs and the result. Special values follow IEEE 754:
   packs as NaN, and a value halfway between the largest finite value and
   the next power of two rounds to infinity.
 
+Source clamp of UNORM targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an RGBA8 UNORM or RGB10A2 UNORM target, source 0, source 1 and the
+target's constant color are clamped to [0, 1], each channel alone, before
+any factor (source alpha saturate included) and the operation (minimum and
+maximum included) are evaluated:
+
+=============================================== ===============
+Input value                                     Clamped value
+=============================================== ===============
+NaN of either sign                              +0 (0x0000)
+negative, -0 and -infinity included             +0 (0x0000)
+above 1.0, +infinity included                   1.0 (0x3C00)
++0 to 1.0, positive denormals included          unchanged
+=============================================== ===============
+
+The destination of a UNORM target is in [0, 1] already, so every factor then
+lies in [0, 1], and the special-value rules above cannot arise. The float
+formats (R11G11B10 and RGBA16) are not clamped. With blending disabled a
+UNORM channel is the clamped source 0, which packs to the same code as the
+unclamped one, since the pack clamps in the same way. The constant color
+that the ring writes is kept as written, and the clamp applies where a lane
+reads it.
+
+Release 1.0 clamped only at the pack. For an RGBA8 UNORM target with
+blending on, factors source alpha and one minus source alpha, operation add,
+source red 2.0 with alpha 0.5 and stored red 0, release 1.0 blends
+2.0 x 0.5 + 0 = 1.0 and packs 255. The clamp gives 1.0 x 0.5 + 0 = 0.5,
+which packs 128.
+
 Resets
 ------
 

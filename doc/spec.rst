@@ -108,6 +108,16 @@ target 0 is the only bound target), and then moved into the lane's own state
 register, which the lane reads while the quad's pixels enter. Stages after
 issue never stall.
 
+For a UNORM target the lane clamps its inputs as the interface document
+gives. The constant color is clamped on its way into the lane's state
+register, from the format beside it. Sources 0 and 1 are clamped behind the
+lane's operand registers, in the first lane stage ahead of the factor
+decode, from the format in the lane's state register. The clamp adds no
+register, so the latency below is unchanged. Its gates take only the
+functional loads of the operand registers, and the scan chain links between
+them stay as they were. Release 1.0 had no clamp there, and clamped only at
+the pack.
+
 For a quad issued in cycle t:
 
 ======== ===============================================================
@@ -681,6 +691,12 @@ these cases:
    * - ``specials``
      - each special-value rule of the blend in every format
      - the model's pixels
+   * - ``clamps``
+     - release 1.1: sources and constant above 1, at 1, negative, -0,
+       +/-infinity, NaN and denormal, in both UNORM formats and both float
+       formats, with source 1 under dual source, the saturate factor,
+       minimum, maximum and blending disabled
+     - the model's pixels, and the clamp's failing case of release 1.0
    * - ``random1`` to ``random3``
      - random draws, fills, line reuse and stalls
      - the model's pixels
