@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: eco-sources ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -160,6 +160,17 @@ $(VIEW_WORK)/%.readback: $(VIEWS)/rop_%.sdc
 	@awk '/^readback: reading/ {on = 1} /^readback: timed/ {on = 0} on && tolower($$0) ~ /warning|error/ {print; bad = 1} \
 		END {if (bad) print "views: FAIL warnings while reading $<"; exit bad}' $@.log
 	@touch $@
+
+# Release 1.1: the ECO's sources are the 1.0 RTL, model and bench with the patches of eco/ applied, in a copy
+# under build/, with the testbench cases made again from the patched model
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+eco-sources:
+	$(call stage,eco_sources,cat $(ECO_PATCHES) $$(find rtl tb model tests -type f | sort),,\
+		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
+		rm -rf $(ECO_SRC)/tests/cases/check_inputs $(ECO_SRC)/tests/cases/*.patch && \
+		for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
+		python3 $(ECO_SRC)/tests/gen_cases.py --model $(ECO_SRC)/model/rop_model.py --out $(ECO_SRC)/tests/cases)
 
 # Core outline from the synthesized area, for flow/config.mk
 outline: synth
