@@ -30,8 +30,8 @@ Sources 0 and 1 are therefore clamped behind the operand registers, where
 stage 1 has more than 340 ps to spare, and the constant ahead of the lane
 state register, where the data inputs have 530 ps. The clamp's select, the
 top format bit, comes from the lane state register, whose worst stage-1
-path has 105 ps. The select is taken from that register's own output, so
-it does not lie on the path that sets the 105 ps.
+path has 105 ps. The select adds paths from that register through the
+clamp to stage 1, which the ECO's timing repair must hold.
 
 How the gates are found
 -----------------------
