@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-sources ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: eco-sources eco-synth eco-cells eco ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -171,6 +171,40 @@ eco-sources:
 		rm -rf $(ECO_SRC)/tests/cases/check_inputs $(ECO_SRC)/tests/cases/*.patch && \
 		for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done && \
 		python3 $(ECO_SRC)/tests/gen_cases.py --model $(ECO_SRC)/model/rop_model.py --out $(ECO_SRC)/tests/cases)
+
+# Synthesis of the patched RTL, which the ECO's equivalence checks take as reference
+ECO_BUILD := $(ROP_HOME)/build/eco
+ECO_RTL_FILES := $(addprefix $(ROP_HOME)/,$(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
+eco-synth: eco-sources
+	$(call stage,eco_synth,cat $(ECO_RTL_FILES) eco/design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
+		mkdir -p $(ECO_BUILD)/synth && \
+		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(ECO_BUILD)/synth RTL_FILES="$(ECO_RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
+		taskset -c $(CPUS) $(SYNTH_CMD) > $(ECO_BUILD)/synth/synth.log 2>&1; status=$$?; \
+		grep -E "$(SYNTH_LOG_LINES)" $(ECO_BUILD)/synth/synth.log; exit $$status)
+
+# The ECO's gates: one channel's clamp synthesized alone, as written for the constant and behind inverters
+# for the sources, whose scan flops give QN
+ECO_CELLS := $(ECO_BUILD)/cells
+eco-cells: eco-sources
+	$(call stage,eco_cells,cat $(ECO_SRC)/rtl/rop_lane_clamp.sv eco/rop_eco_clamp_inverted.sv constraints/eco_clamp.sdc scripts/eco_cells.py tools/tools.mk,,\
+		mkdir -p $(ECO_CELLS) && \
+		$(call ECO_CELLS_SYNTH,rop_lane_clamp,$(ECO_CELLS)/clamp.v,$(ECO_SRC)/rtl/rop_lane_clamp.sv,constraints/eco_clamp.sdc) > $(ECO_CELLS)/clamp.log 2>&1 && \
+		$(call ECO_CELLS_SYNTH,rop_eco_clamp_inverted,$(ECO_CELLS)/clamp_inverted.v,$(ECO_SRC)/rtl/rop_lane_clamp.sv eco/rop_eco_clamp_inverted.sv,constraints/eco_clamp.sdc) \
+			> $(ECO_CELLS)/clamp_inverted.log 2>&1 && \
+		python3 scripts/eco_cells.py --netlist $(ECO_CELLS)/clamp.v --name true --out $(ECO_CELLS)/clamp.tcl && \
+		python3 scripts/eco_cells.py --netlist $(ECO_CELLS)/clamp_inverted.v --name inverted --out $(ECO_CELLS)/clamp_inverted.tcl && \
+		cat $(ECO_CELLS)/clamp.tcl $(ECO_CELLS)/clamp_inverted.tcl > $(ECO_CELLS)/cells.tcl)
+
+# The ECO on the routed 1.0 database: the script writes the routed change as the eco variant's 5_route, and the
+# stock final stage extracts it and writes its DEF, netlist and GDS
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/rop/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+eco: final eco-cells
+	$(call stage,eco,cat flow/eco_clamp.tcl flow/final.tcl $(STAMPS)/eco_cells.key,final,\
+		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc && \
+		ECO_CELLS=$(ECO_CELLS)/cells.tcl $(ECO_ORFS) run RUN_SCRIPT=$(ROP_HOME)/flow/eco_clamp.tcl RUN_LOG_NAME_STEM=5_eco && \
+		$(ECO_ORFS) do-final do-gds)
 
 # Core outline from the synthesized area, for flow/config.mk
 outline: synth
