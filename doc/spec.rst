@@ -689,13 +689,10 @@ these cases:
        draw before, short draws on several targets
      - ``FIGURE draw_switch_clocks``
    * - ``specials``
-     - each special-value rule of the blend in every format
-     - the model's pixels
-   * - ``clamps``
-     - release 1.1: sources and constant above 1, at 1, negative, -0,
-       +/-infinity, NaN and denormal, in both UNORM formats and both float
-       formats, with source 1 under dual source, the saturate factor,
-       minimum, maximum and blending disabled
+     - each special-value rule of the blend in every format, then (release
+       1.1) sources and constant above 1, at 1, negative, -0, +/-infinity,
+       NaN and denormal in all four formats, with source 1 under dual
+       source, the saturate factor, minimum, maximum and blending disabled
      - the model's pixels, and the clamp's failing case of release 1.0
    * - ``random1`` to ``random3``
      - random draws, fills, line reuse and stalls
