@@ -61,43 +61,65 @@ proc pin_net {inst pin} {
   return [$iterm getNet]
 }
 
-# A load is on the scan link when it is a scan input, or a buffer or inverter
-# whose loads are all on the scan link
-proc scan_load {iterm} {
+# Sort the loads behind an input pin: whether a scan input and a functional pin lie behind it
+# through buffers and inverters
+proc load_kinds {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
-    return 1
+    return {1 0}
   }
-  set master [[$iterm getInst] getMaster]
-  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
-    return 0
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return {0 1}
   }
-  foreach output [[$iterm getInst] getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal] && ![scan_load $load]} {
-          return 0
-        }
+  set scan 0
+  set functional 0
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [load_kinds $load] load_scan load_functional
+        set scan [expr {$scan || $load_scan}]
+        set functional [expr {$functional || $load_functional}]
       }
-      return 1
     }
   }
-  return 0
+  return [list $scan $functional]
 }
 
-# Put the functional loads of a net on a new net, and leave the scan link where it is
-proc split_functional_loads {net name} {
-  set block [ord::get_db_block]
-  set new [odb::dbNet_create $block $name]
+# Put the functional loads of a net on the new net, and leave the scan link where it is. A
+# buffer or inverter that drives both is kept for the scan link, and a copy of it driven from
+# the new net takes its functional loads.
+proc split_functional_loads {net new name} {
+  global new_insts
   set moved 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [scan_load $iterm]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    $iterm disconnect
-    $iterm connect $new
-    incr moved
+    lassign [load_kinds $iterm] scan functional
+    if {!$functional} {
+      continue
+    }
+    if {!$scan} {
+      $iterm disconnect
+      $iterm connect $new
+      incr moved
+      continue
+    }
+    set inst [$iterm getInst]
+    regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ copy_name
+    set copy_name "${name}_$copy_name"
+    set copy_net [odb::dbNet_create [ord::get_db_block] "${copy_name}_net"]
+    set copy [add_cell [[$inst getMaster] getName] $copy_name $new $copy_net]
+    place_near [list $copy] [list $inst]
+    incr moved [split_functional_loads [[$inst findITerm Y] getNet] $copy_net $copy_name]
   }
-  if {$moved == 0} {
+  return $moved
+}
+
+proc clamp_output {net name} {
+  set new [odb::dbNet_create [ord::get_db_block] $name]
+  if {[split_functional_loads $net $new $name] == 0} {
     eco_fail "[$net getName] has no functional load"
   }
   return $new
@@ -195,7 +217,7 @@ foreach lane {0 1} {
         lappend flops $flop
         set value [pin_net $flop QN]
         dict set port_nets "value_n\[$bit\]" $value
-        dict set port_nets "clamped_n\[$bit\]" [split_functional_loads $value "${prefix}_clamped_n$bit"]
+        dict set port_nets "clamped_n\[$bit\]" [clamp_output $value "${prefix}_clamped_n$bit"]
       }
       add_clamp inverted $prefix $port_nets
       place_near [lrange $new_insts $first end] $flops

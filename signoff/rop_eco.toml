@@ -195,3 +195,20 @@ sources.VSS = [
   ["M9", 155.36, 92.00], ["M9", 155.36, 100.00], ["M9", 155.36, 108.00],
   ["M9", 155.36, 172.00], ["M9", 155.36, 180.00], ["M9", 155.36, 188.00],
 ]
+
+# Deliberate bugs in the patched copy, each of which the bench must catch. Each is applied to the copy
+# under build/ by its build command, because patch does not write through the build folder's link.
+[[fault]]
+name = "eco_no_clamp"
+build = "patch -s -p1 -d build/eco/src < tests/cases/eco_no_clamp.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_clamp_rgba16"
+build = "patch -s -p1 -d build/eco/src < tests/cases/eco_clamp_rgba16.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_nan_to_one"
+build = "patch -s -p1 -d build/eco/src < tests/cases/eco_nan_to_one.patch"
+fails = "bench"
