@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-sources eco-synth eco-cells eco ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -206,6 +206,50 @@ eco: final eco-cells
 		ECO_CELLS=$(ECO_CELLS)/cells.tcl $(ECO_ORFS) run RUN_SCRIPT=$(ROP_HOME)/flow/eco_clamp.tcl RUN_LOG_NAME_STEM=5_eco && \
 		$(ECO_ORFS) do-final do-gds)
 
+# Standard-cell power of the ECO layout at idle, partial and full load, from the patched bench's activity
+ECO_POWER_OUT := $(ECO_BUILD)/power
+ECO_POWER_INPUTS := signoff/rop_eco.toml signoff/rop.limits.toml signoff/power_*.toml eco/design.json constraints/rop_func.sdc \
+	memory/*.sv $(ECO_SRC)/tb/rop_tb.sv $(ECO_SRC)/tests/cases/idle/* $(ECO_SRC)/tests/cases/partial/* \
+	$(ECO_SRC)/tests/cases/workload/* scripts/power_runs.sh
+eco-power: eco eco-sources
+	$(call stage,eco_power,cat $(ECO_POWER_INPUTS) $(ECO_RTL_FILES); signoff --version,eco,\
+		scripts/power_runs.sh --config signoff/rop_eco.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(ECO_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(ECO_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(ECO_POWER_OUT)/partial_$${corner}/report.json --full $(ECO_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the ECO layout, made by the rules of the 1.0 views on the ECO's results
+ECO_VIEWS := $(ECO_BUILD)/views
+eco-views: eco eco-power
+	$(call stage,eco_views,cat $(VIEW_SOURCES) $(STAMPS)/eco_power.key,eco,\
+		rm -rf $(ECO_VIEWS) $(ECO_BUILD)/view_work && mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) \
+			VIEW_WORK=$(ECO_BUILD)/view_work POWER_OUT=$(ECO_POWER_OUT) && ls -l $(ECO_VIEWS))
+
+# Copy the ECO views that the repository keeps
+keep-eco-views:
+	mkdir -p views/eco
+	cp $(ECO_VIEWS)/rop.lef $(ECO_VIEWS)/rop_ss.lib $(ECO_VIEWS)/rop_ff.lib views/eco/
+
+# Own checks of the ECO layout: clock gating and Vt mix of its DEF, the four-state run of the patched RTL, the
+# floorplan check of its database and the scan flush of its netlist through the 1.0 chains, which it keeps
+eco-checks: eco
+	python3 scripts/check_clock_gating.py $(ECO_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(ECO_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(ECO_RTL_FILES)
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(ECO_RESULTS)/6_final.odb
+	$(SCAN_FLUSH_CMD) --netlist $(ECO_RESULTS)/6_final.v --listing $(RESULTS)/scan_chains.txt --work $(ECO_BUILD)/scan
+
+# Whole sign-off of the ECO layout and its own checks: make eco-signoff SIGNOFF_ARGS=--release for a release
+eco-signoff: eco eco-views eco-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-power || status=1; \
+	echo "eco-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
 # Core outline from the synthesized area, for flow/config.mk
 outline: synth
 	@awk '/^area/ {area = $$2} /^registers/ {flops = $$2} END { \
@@ -241,8 +285,13 @@ checks:
 function:
 	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/function
 
+# Function checks of the ECO configuration on the patched copy, with the patched model's tests
+eco-function: eco-sources
+	cd $(ECO_SRC) && python3 -m pytest -q model
+	signoff run signoff/rop_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/eco_function
+
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
-CI_STAGES := model-tests check-tests function ring-unit place equiv early floorplan own-checks
+CI_STAGES := model-tests check-tests function eco-function ring-unit place equiv early floorplan own-checks
 ci:
 	@count=0; \
 	for stage in $(CI_STAGES); do \
@@ -259,6 +308,8 @@ ci-check-tests:
 	tests/run_check_tests.sh
 
 ci-function: function
+
+ci-eco-function: eco-function
 
 ci-ring-unit:
 	tb/unit/ring/run.sh
@@ -295,8 +346,8 @@ image:
 	STAGE_DEF=$(FLOW_BUILD)/rop_$(STAGE).def STAGE_IMAGE=$(FLOW_BUILD)/rop_$(STAGE).png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
-# Whole sign-off, then the own checks of the targets that it does not measure: make signoff SIGNOFF_ARGS=--release
-# for a release
+# Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
+# ECO of release 1.1: make signoff SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
 	status=0; start=$$(date +%s); \
@@ -306,7 +357,9 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(SCAN_FLUSH_CMD) --netlist $(RESULTS)/6_final.v --listing $(RESULTS)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
-	echo "signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: release 1.0 sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "signoff: both releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

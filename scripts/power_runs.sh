@@ -6,12 +6,14 @@ cd "$(dirname "$0")/.."
 JOBS=1
 CPUS=
 OUT=build/power
+CONFIG=signoff/rop.toml
 while [ $# -gt 0 ]; do
   case "$1" in
     --jobs) JOBS=$2; shift 2 ;;
     --cpus) CPUS=$2; shift 2 ;;
     --out) OUT=$2; shift 2 ;;
-    *) echo "usage: $0 --cpus LIST [--jobs N] [--out DIR]"; exit 2 ;;
+    --config) CONFIG=$2; shift 2 ;;
+    *) echo "usage: $0 --cpus LIST [--jobs N] [--out DIR] [--config FILE]"; exit 2 ;;
   esac
 done
 RUNS="idle_SS partial_SS workload_SS idle_TT partial_TT workload_TT"
@@ -20,16 +22,17 @@ RUNS="idle_SS partial_SS workload_SS idle_TT partial_TT workload_TT"
 [ -n "$CPUS" ] || { echo "power: FAIL no --cpus list"; exit 2; }
 cores=$(taskset -c "$CPUS" nproc) || { echo "power: FAIL can't use the cores $CPUS"; exit 2; }
 command -v signoff > /dev/null || { echo "power: FAIL no signoff command"; exit 2; }
+[ -f "$CONFIG" ] || { echo "power: FAIL no configuration $CONFIG"; exit 2; }
 mkdir -p "$OUT" || exit 2
 threads=$(( cores / JOBS > 0 ? cores / JOBS : 1 ))
-echo "power: $JOBS runs at a time on the $cores cores $CPUS, $threads threads each"
+echo "power: $CONFIG, $JOBS runs at a time on the $cores cores $CPUS, $threads threads each"
 
 # Run one load at one corner, and keep its wall time and exit code
 run() {
   local name=$1 start status
   start=$(date +%s)
   rm -f "$OUT/$name.status"
-  taskset -c "$CPUS" signoff run signoff/rop.toml --only power -j "$threads" \
+  taskset -c "$CPUS" signoff run "$CONFIG" --only power -j "$threads" \
     -D power_load="${name%_*}" -D power_corner="${name#*_}" --out "$OUT/$name" > "$OUT/$name.log" 2>&1
   status=$?
   echo "$status" > "$OUT/$name.status"
