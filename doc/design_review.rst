@@ -193,3 +193,44 @@ runs are named as in the specification.
        each took effect once. No RTL change was needed.
      - ``tb/unit/ring/run.sh`` in CI, the check test with the node that
        does not wait (run record ``ring_wait``)
+   * - DR-19
+     - Release 1.0 clamps only at the pack. An RGBA8 UNORM target with
+       factors source alpha and one minus source alpha, operation add,
+       source red 2.0 with alpha 0.5 and stored red 0 blends to 1.0 and
+       packs 255, where the graphics APIs give 0.5, which packs 128.
+     - serious
+     - Release 1.1 clamps source 0, source 1 and the constant color of a
+       UNORM target to [0, 1] ahead of the factors and the operation, as
+       an ECO on the routed 1.0 layout with no register added.
+     - ``specials`` run (the failing case as a quad of its own), the model
+       tests, the fault ``eco_no_clamp`` of the ECO sign-off (run record
+       ``eco_clamp``)
+   * - DR-20
+     - A clamp behind an operand register must leave the scan link. In the
+       1.0 layout an inverter pair drives both the next flop's scan input
+       and functional loads of one source 1 bit, and moving the pair behind
+       the clamp cut scan chain 6 (X at the scan output on 258 shifts).
+     - serious
+     - A buffer or inverter with loads of both kinds stays on the register's
+       output for the scan link, and a copy of it behind the clamp takes its
+       functional loads.
+     - the scan flush of all eight chains on the ECO netlist (run record
+       ``eco_clamp``)
+   * - DR-21
+     - A clamp that sends NaN to 1.0, or that also clamps RGBA16 float,
+       passes a bench whose sources all lie in [0, 1] or whose float
+       targets never see values above 1.
+     - moderate
+     - The ``specials`` run ends with NaN of both signs, infinities,
+       denormals and values just above and below 1.0 in all four formats,
+       through source 0, source 1 under dual source and the constant.
+     - faults ``eco_nan_to_one`` and ``eco_clamp_rgba16`` of the ECO
+       sign-off
+   * - DR-22
+     - A clamp that leaves -0 and negative denormals alone gives the same
+       UNORM codes as one that takes them to +0, so no port can show it.
+     - minor
+     - None at the ports. The model tests check each row of the clamp
+       table, and the equivalence checks prove the ECO netlist equal to the
+       patched RTL.
+     - model tests, the ECO sign-off's ``equiv`` and ``rtl`` checks

@@ -65,3 +65,31 @@ cells moved                  0          start cells are held in place
 ============================ ========== =====================================
 
 The estimate of nets rerouted allows for no neighbor that the router moves.
+
+Trial runs
+----------
+
+Each ECO run starts again from the rebuilt 1.0 database and takes about a
+minute, so each fix below went straight into the next run.
+
+- Clamp mapped for area, one select buffer a lane (placed, before repair):
+  the select path from the lane state register missed by 205.7 ps. The
+  clamp had the select five levels deep, and one BUFx2 drove 24 loads.
+  Mapping the clamp for delay (``constraints/eco_clamp.sdc``) put the select
+  one AO21 from each output, and each clamp got a select buffer of its own
+  behind one BUFx6f at the register. The same path then had +37.2 ps before
+  repair (global-route parasitics).
+- First routed run: the repair resized 61 cells, some of them start cells
+  (the format register went from RVT to LVT), and the hold repair padded 713
+  start nets that met hold narrowly. The run was stopped. Don't-touch
+  flags on the database instances had not held the repair, and the script
+  now sets don't-touch on every start cell and net after its own edits, so
+  the repair works on the ECO's cells and nets alone. It fails if any start
+  cell changes size.
+- Second routed run: the scan flush failed on chain 6, with X at the scan
+  output on 258 shifts. An inverter pair that the 1.0 repair had put on bit
+  61 of lane 1's source 1 register drove both the next flop's scan input
+  and functional loads, and the ECO had moved the pair behind the clamp.
+  The script now keeps such a buffer or inverter on the register's output
+  for the scan link and gives a copy of it behind the clamp the functional
+  loads. Two copies were added, and all eight chains flushed.
