@@ -256,3 +256,34 @@ they hold for this layout only. The views stage reads each file back on the
 routed netlist and fails on any error or warning. The abstract and both timing
 models are also kept in ``views/``, and the sign-off's rebuilt check proves
 them equal to the ones built from the layout that it judges.
+
+Release 1.1
+-----------
+
+Release 1.1 clamps the sources and the constant color of UNORM targets
+before the blend (interface document, source clamp of UNORM targets). It is
+an ECO on the routed release 1.0 layout, and ``make eco-views`` writes its
+views into ``build/eco/views`` by the rules above. The LEF abstract and both
+timing models are kept in ``views/eco``, beside the release 1.0 files in
+``views/``. For the chip, this changes:
+
+=============================== ==============================================
+Item                            Release 1.1 against release 1.0
+=============================== ==============================================
+Ports, pin shapes, pin order,   unchanged, by the ECO sign-off's frozen check
+outline, clock tree, placement  against the 1.0 layout
+LEF abstract                    the same 1,145 pins, byte for byte; the
+                                obstructions take in the ECO's wires
+Timing models                   every one of the 1,993 arcs within 3.7 ps of
+                                release 1.0 at SS and 2.0 ps at FF
+Clock insertion, skew, budgets  unchanged, since the tree and the port
+                                registers are untouched
+Scan chains                     the same eight chains in the same order
+Standard-cell power, full load  37.45 mW at SS (37.26 mW in release 1.0)
+Standard-cell power, idle       2.62 mW at SS (2.58 mW), from the leakage of
+                                the 677 added cells
+=============================== ==============================================
+
+Use the release 1.1 views with the release 1.1 GDS and netlist. The power
+figures come from ``make eco-power`` on the ECO layout with the patched
+bench (``runs/eco_clamp.rst``).
