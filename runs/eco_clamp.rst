@@ -93,3 +93,119 @@ minute, so each fix below went straight into the next run.
   The script now keeps such a buffer or inverter on the register's output
   for the scan link and gives a copy of it behind the clamp the functional
   loads. Two copies were added, and all eight chains flushed.
+
+Result
+------
+
+The third run is the ECO of release 1.1. It takes 57 s on 8 threads from the
+rebuilt 1.0 database to the routed change, and the stock final stage then
+extracts it and writes its DEF, netlist and GDS. Its log gives:
+
+.. code-block:: text
+
+    eco: 676 cells added
+    [INFO RSZ-0051] Resized 41 instances: 7 up, 0 up match, 5 down, 29 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 677 cells added, 0 start cells resized, 1019 nets with new pins
+    [INFO DRT-0199]   Number of violations = 0.
+
+The 676 cells are the 24 clamps of 27 cells, 8 select buffers and one
+BUFx6f for each lane's sources, 4 select inverters for each lane's constant,
+and the 2 copies of the inverter pair on the scan link. The repair resized
+41 of them and added one hold buffer. Every new cell was placed within
+9.4 um of its registers.
+
+The worst path through the new cells runs from the format bit of lane 0's
+state register through a source clamp's select to the lane's first stage:
+
+=============================================== ============ ============
+Timing through the new cells                    Setup (SS)   Hold (FF)
+=============================================== ============ ============
+placed, before repair (global-route estimate)   +37.2 ps     +23.9 ps
+placed, after repair (global-route estimate)    +102.8 ps    +29.3 ps
+routed and extracted, the router's timer        +127.6 ps    +32.6 ps
+=============================================== ============ ============
+
+The last row is without the sign-off's 5% derate. The sign-off's worst
+slacks of the block, +24.7 ps setup at SS and +11.6 ps hold at FF, lie on
+paths that the ECO did not touch and are the same as in release 1.0.
+
+A sign-off run of the ECO layout with design, bench, frozen, equivalence,
+RTL, structure, slack, electrical, clocks, placement, routing and goals
+passed all twelve (``--out build/eco_partial1``). Its frozen check against
+the 1.0 layout gave:
+
+================= ========== ========= ====================================
+Figure            ECO        Goal      Estimate before the first ECO run
+================= ========== ========= ====================================
+cells added       677        1,400     700
+nets rerouted     1,110      2,200     1,100
+cells moved       0          0         0
+cells removed     0
+cells resized     0
+================= ========== ========= ====================================
+
+The own checks passed on the ECO layout: clock gating 98.9% (17,308 of
+17,497 flops), SLVT 8.6% of 90,980 cells, the four-state run on the patched
+RTL, the floorplan check on the ECO database and the scan flush of all eight
+chains through the 1.0 listing. ``make eco-power`` gave, with the patched
+bench's activity:
+
+========= ============== ============== =============== ===============
+Corner    Full (1.0)     Full (1.1)     Idle / full     Partial / full
+========= ============== ============== =============== ===============
+SS        37.26 mW       37.45 mW       7.0% (6.9%)     30.3% (30.3%)
+TT        45.61 mW       45.79 mW       4.8% (4.8%)     29.0% (29.0%)
+========= ============== ============== =============== ===============
+
+The four-state run covers the patched RTL, as in release 1.0, and not the
+ECO netlist. The lane unit bench of ``tb/unit/lane`` was not patched or run
+for release 1.1.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/rop_eco.toml --record`` on the ECO layout of
+commit ``70b3388`` gave ``SIGNOFF PASS rop_eco: 31 passed; not applicable:
+antenna, levels, record`` in 3,400 s with ``-j 6`` on twelve cores, and
+wrote the ECO's rows of ``runs/signoff.csv``. Lines of its report:
+
+.. code-block:: text
+
+    PASS  rebuilt      3 of 3 items passed, 4 s
+    PASS  frozen       6 of 6 items passed, 390 s
+    PASS  equiv        6 of 6 items passed, 471 s
+    PASS  lvs          7 of 7 items passed, 592 s
+    PASS  slack        36 of 36 items passed, 954 s
+    PASS  rtl          6 of 6 items passed, 1394 s
+    PASS  coverage     3 of 3 items passed, 1421 s
+    PASS  ir           2 of 2 items passed, 2074 s
+    PASS  gatesim      24 of 24 items passed, 2144 s
+    PASS  drc          3 of 3 items passed, 2795 s
+    PASS  mutants      2 of 2 items passed, 2951 s
+    PASS  clocks       16 of 16 items passed, 3383 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 185 s
+    SIGNOFF PASS rop_eco: 31 passed; not applicable: antenna, levels, record
+
+================================ ===================== =====================
+Figure                           Release 1.0 (third)   Release 1.1 (ECO)
+================================ ===================== =====================
+setup slack, func, SS            +24.7 ps              +24.7 ps
+hold slack, func, FF / SS        +11.6 / +30.5 ps      +11.6 / +30.5 ps
+setup slack, shift, SS           +145 ps               +144.6 ps
+port skew                        25.1 ps               25.1 ps
+static IR drop                   2.55%                 2.56%
+DRC, router violations           0, 0                  0, 0
+lines, branches covered          99.4%, 98.4%          99.4%, 98.5%
+mutants, all and control         100%, 100%            100%, 100%
+placed cells                     90,303                90,980
+cell area                        13,756 um2            13,821 um2
+wire length                      568,944 um            575,367 um
+power at TT, full load           71.1 mW (with SRAMs)  71.3 mW (with SRAMs)
+================================ ===================== =====================
+
+The three faults of the ECO configuration (the lane without the clamp, the
+clamp applied to RGBA16 float, NaN clamped to 1.0) each failed the bench
+in a copy of the project. The clock check took 56 minutes, as in the
+partial run, against about 27 in the release 1.0 runs.

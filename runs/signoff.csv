@@ -24,3 +24,28 @@ rop,setup_slack_ns,0.024651
 rop,synth_cells,76845
 rop,timed_endpoints,73308
 rop,wire_length_um,568944
+rop_eco,bench_backpressure_blends_per_clock,2
+rop_eco,bench_blends_per_clock,2
+rop_eco,bench_cycles,4625
+rop_eco,bench_draw_switch_clocks,2
+rop_eco,bench_draw_switch_worst_clocks,2
+rop_eco,bench_fill_stream_blends_per_clock,2
+rop_eco,bench_fill_wait_worst_clocks,2
+rop_eco,bench_one_bank_blends_per_clock,2
+rop_eco,bench_partial_blends_per_clock,0.5
+rop_eco,bench_read_to_write_worst_clocks,13
+rop_eco,bench_window_end_ns,3676.3
+rop_eco,bench_window_start_ns,1191.7
+rop_eco,cell_area_um2,13821.3
+rop_eco,core_area_um2,39462.3
+rop_eco,die_area_um2,41232.6
+rop_eco,excepted_endpoints,3472
+rop_eco,exceptions,14
+rop_eco,hold_slack_ns,0.011606
+rop_eco,max_delays_ns,0.888
+rop_eco,period_ns,0.888
+rop_eco,power_mw,71.2927
+rop_eco,setup_slack_ns,0.024651
+rop_eco,synth_cells,77301
+rop_eco,timed_endpoints,73308
+rop_eco,wire_length_um,575367
