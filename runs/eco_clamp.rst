@@ -207,5 +207,10 @@ power at TT, full load           71.1 mW (with SRAMs)  71.3 mW (with SRAMs)
 
 The three faults of the ECO configuration (the lane without the clamp, the
 clamp applied to RGBA16 float, NaN clamped to 1.0) each failed the bench
-in a copy of the project. The clock check took 56 minutes, as in the
+in a copy of the project. The coverage check's list of what was not reached
+holds five lines of the ring node, as in release 1.0, and nothing of the
+clamp, so every line and branch of ``rop_lane_clamp`` and of the clamp's
+select in the lane and the lane feed was reached. Two of the drawn mutants
+lay in the new logic (the select's RGB10A2 term inverted, and an exponent
+bit of the NaN test stuck at 0), and the bench caught both. The clock check took 56 minutes, as in the
 partial run, against about 27 in the release 1.0 runs.
