@@ -18,8 +18,9 @@ at SS in the functional mode:
 Path                                                 Worst setup slack at SS
 ==================================================== ==========================
 source 0 operand registers to lane stage 1, lane 0    +360.6 ps
-source 0 operand registers to lane stage 1, lane 1    +344.5 ps
+source 0 operand registers to lane stage 1, lane 1    +362.7 ps
 source 1 operand registers to lane stage 1, lane 0    +396.9 ps
+source 1 operand registers to lane stage 1, lane 1    +344.5 ps
 lane state register to lane stage 1, lane 0           +105.3 ps
 lane state register to lane stage 1, lane 1           +157.2 ps
 into the lane state register (data), either lane      +530.3 ps
