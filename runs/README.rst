@@ -32,3 +32,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "ECO layout", "01a049b", "GDS, 677 cells added, 0 moved", "+24.7 (block), +127.6 through new cells", "0", "+11.6 (FF)", "5 edges (free tracks)", "0", "cells 13,821 um2", "eco_clamp.rst"
    "ECO power", "7c45716", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "eco_clamp.rst"
    "ECO sign-off", "70b3388", "whole sign-off of rop_eco, PASS, with --record", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "eco_clamp.rst"
+   "release 1.1", "fcd2117", "clean clone, make signoff with --release for both releases, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "release_1_1.rst"
