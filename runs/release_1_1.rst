@@ -114,6 +114,6 @@ chains, and the power ratios at SS (idle 7.0%, partial 30.3%) and TT (4.8%,
 29.0%).
 
 The clock check took 46 minutes in this run and 57 minutes in the 1.0
-sign-off before it, against 25 minutes in the release 1.0 run of the
-previous machine. The power runs took 29 minutes for each release against
-16 there. The cause was not looked into.
+sign-off before it, against 25 minutes in the release 1.0 run
+(``runs/release_1_0.rst``). The power runs took 29 minutes for each release
+against 16 there. The cause was not looked into.
