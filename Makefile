@@ -44,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -383,6 +383,11 @@ power: final
 picture:
 	$(MAKE) --no-print-directory image STAGE=6_final
 	convert $(FLOW_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
+
+# Small layout picture for the README, from the ECO layout of the current release
+eco-picture: eco
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS)
+	convert $(ECO_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 early: place
 	STAGE_DB=$(RESULTS)/3_place.odb STAGE_DEF=$(FLOW_BUILD)/rop_3_place.def $(PNR_CMD) flow/write_def.tcl

@@ -29,6 +29,8 @@ of the last whole sign-off run, written by its ``--record`` option.
    "third power", "407de1c", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "power_third.rst"
    "release 1.0", "c6cd64d", "clean clone, make signoff with --release, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,756 um2", "release_1_0.rst"
    "ECO trials", "28564cd", "routed ECO, three runs; two stopped or FAIL (repair touched start cells; scan chain 6 cut)", "-205.7 (placed, area-mapped clamp) to +37.2 through new cells", "n/a", "n/a", "n/a", "0", "n/a", "eco_clamp.rst"
+   "frozen trial", "8a80488", "frozen check on a hand-edited 1.0 DEF", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "eco_clamp.rst"
+   "ECO partial sign-off", "01a049b", "12 checks of rop_eco, PASS (frozen, equiv, rtl, slack, clocks, goals)", "+24.7", "0", "+11.6 (FF)", "n/a", "n/a", "cells 13,821 um2", "eco_clamp.rst"
    "ECO layout", "01a049b", "GDS, 677 cells added, 0 moved", "+24.7 (block), +127.6 through new cells", "0", "+11.6 (FF)", "5 edges (free tracks)", "0", "cells 13,821 um2", "eco_clamp.rst"
    "ECO power", "7c45716", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "eco_clamp.rst"
    "ECO sign-off", "70b3388", "whole sign-off of rop_eco, PASS, with --record", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "eco_clamp.rst"

@@ -70,6 +70,14 @@ The estimate of nets rerouted allows for no neighbor that the router moves.
 Trial runs
 ----------
 
+Before the first ECO run, one frozen check was run on a copy of the 1.0 DEF
+with three filler cells taken out and one unconnected inverter added, to
+learn whether the ECO may take fillers out for its cells. It passed with
+``cells_added 0`` and ``cells_removed 0``, so fillers do not count as start
+cells, and the ECO script takes them all out and fills again at the end.
+The unconnected inverter was not counted either, so the figure counts
+connected cells.
+
 Each ECO run starts again from the rebuilt 1.0 database and takes about a
 minute, so each fix below went straight into the next run.
 

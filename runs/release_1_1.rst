@@ -30,10 +30,10 @@ byte, to the one rebuilt in the working tree for the ECO, and the ECO's
 routed DEF is identical to the one that the ECO's sign-off of commit
 ``70b3388`` judged.
 
-The clone lay outside the project's folder, where no copy of the locked
-limits lies beside it, so both sign-offs reported the lock check as not
-applicable ("there is no ../shared/lock, so nothing was compared"). The lock
-check passed in the working tree's ECO sign-off (1 of 1).
+The clone lay in a folder with no reference copy of the locked limits
+beside it, so both sign-offs reported the lock check as not applicable,
+with nothing to compare. The lock check passed in the working tree's ECO
+sign-off (1 of 1).
 
 Release 1.0
 -----------
