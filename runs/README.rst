@@ -35,3 +35,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "ECO power", "7c45716", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "eco_clamp.rst"
    "ECO sign-off", "70b3388", "whole sign-off of rop_eco, PASS, with --record", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "eco_clamp.rst"
    "release 1.1", "fcd2117", "clean clone, make signoff with --release for both releases, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "release_1_1.rst"
+   "rebuild of 1.0 and 1.1", "05a6936", "clean clone, make eco, both DEFs byte-identical", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "rebuild_hashes.rst"
