@@ -4,12 +4,16 @@ set -uo pipefail
 
 ROP_HOME=$(cd "$(dirname "$0")/.." && pwd)
 RTL_ROOT=$ROP_HOME
+BENCH_ROOT=$ROP_HOME
+DESIGN=design.json
 TEST=
 SEED=1
 LATENCY=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl-root) RTL_ROOT=$(realpath "$2"); shift 2 ;;
+    --bench-root) BENCH_ROOT=$(realpath "$2"); shift 2 ;;
+    --design) DESIGN=$2; shift 2 ;;
     --seed) SEED=$2; shift 2 ;;
     --latency) LATENCY=1; shift ;;
     *) TEST=$1; shift ;;
@@ -22,19 +26,20 @@ fail() {
 }
 
 [ -n "$TEST" ] || fail "no test named"
-[ -d "$ROP_HOME/tests/cases/$TEST" ] || fail "no case tests/cases/$TEST"
+[ -d "$BENCH_ROOT/tests/cases/$TEST" ] || fail "no case $BENCH_ROOT/tests/cases/$TEST"
+[ -f "$ROP_HOME/$DESIGN" ] || fail "no design file $DESIGN"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the clock-gate cell model can't be found"
 
-# Collect design.json's RTL under the given root, the memory models and the bench
-mapfile -t RTL < <(cd "$ROP_HOME" && python3 -c "import json; [print('$RTL_ROOT/' + f) for f in json.load(open('design.json'))['files']]")
+# Collect the design file's RTL under the given root, the memory models and the bench
+mapfile -t RTL < <(cd "$ROP_HOME" && python3 -c "import json; [print('$RTL_ROOT/' + f) for f in json.load(open('$DESIGN'))['files']]")
 [ ${#RTL[@]} -gt 0 ] || fail "no RTL files"
 GATE_MODEL=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH=("$ROP_HOME/tb/rop_tb.sv")
+BENCH=("$BENCH_ROOT/tb/rop_tb.sv")
 TOPS=(--top rop_tb)
 
 # Add the read-to-write monitor as a second top
 if [ $LATENCY -eq 1 ]; then
-  BENCH+=("$ROP_HOME/tb/latency/rop_latency_monitor.sv")
+  BENCH+=("$BENCH_ROOT/tb/latency/rop_latency_monitor.sv")
   TOPS+=(--top rop_latency_monitor)
 fi
 
@@ -45,9 +50,9 @@ done
 # Run from a folder of its own, where the bench finds tests/cases
 WORK=$(realpath -m "${BENCH_WORK:-$ROP_HOME/build/targets/bench/$TEST}")
 mkdir -p "$WORK"
-ln -sfn "$ROP_HOME/tests" "$WORK/tests"
+ln -sfn "$BENCH_ROOT/tests" "$WORK/tests"
 printf '%s\n' "${RTL[@]}" "$ROP_HOME"/memory/*.sv "$GATE_MODEL" "${BENCH[@]}" > "$WORK/files.f"
-echo "bench: test $TEST, seed $SEED, monitor $([ $LATENCY -eq 1 ] && echo on || echo off), RTL from $RTL_ROOT, log in $WORK/sim.log"
+echo "bench: test $TEST, seed $SEED, monitor $([ $LATENCY -eq 1 ] && echo on || echo off), RTL of $DESIGN from $RTL_ROOT, bench from $BENCH_ROOT, log in $WORK/sim.log"
 
 cd "$WORK"
 start=$SECONDS

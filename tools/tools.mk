@@ -9,13 +9,16 @@ EQUIV_EXE := eqcheck
 SYNTH_CMD = $(SYNTH_EXE) $(ROP_HOME)/tools/synth.tcl
 
 # Place and route: the stock flow run on the router's own executable
-ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) PNR_HOOKS=$(ROP_HOME)/tools/pnr_hooks.tcl
 
 # A stand-alone session of the router on a script
 PNR_CMD = $(PNR_EXE) -exit
 
 # Equivalence of a netlist or database with the RTL
 EQUIV_CMD = $(ROP_HOME)/tools/equiv.sh
+
+# Top-level bench of one test, with the read-to-write monitor under --latency
+BENCH_CMD = $(ROP_HOME)/tools/bench.sh
 
 # Four-state simulation after each reset, and the scan flush through every chain
 FOUR_STATE_CMD = $(ROP_HOME)/tools/four_state.sh
