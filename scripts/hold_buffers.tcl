@@ -34,21 +34,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Return the number of buffers in the string that starts at a buffer
-proc string_length {inst} {
-  set count 1
+# Return the buffers of the string that starts at a buffer
+proc string_members {inst} {
+  set members [list $inst]
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set load [$iterm getInst]
     if {[$iterm isInputSignal] && [string match hold* [$load getName]]} {
-      incr count [string_length $load]
+      lappend members {*}[string_members $load]
     }
   }
-  return $count
+  return $members
 }
 
 # Class each string by the shortest path through it
 set counts {scan 0 sram 0 input 0 output 0 functional 0}
 set strings $counts
+set masters {}
+set lengths {}
 foreach inst $firsts {
   set path [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/A"]]
   if {$path eq ""} {
@@ -69,13 +71,19 @@ foreach inst $firsts {
   } else {
     set class functional
   }
-  dict incr counts $class [string_length $inst]
+  set members [string_members $inst]
+  dict incr counts $class [llength $members]
   dict incr strings $class
+  dict incr lengths [list $class [llength $members]]
+  foreach member $members {
+    dict incr masters [list $class [[$member getMaster] getName]]
+  }
 }
 
 # Print the counts
+set labels {scan "scan links" sram "SRAM inputs" input "from input ports" output "to output ports" functional "between flops"}
 puts "hold buffers: $total in [llength $firsts] strings"
-foreach {class label} {scan "scan links" sram "SRAM inputs" input "from input ports" output "to output ports" functional "between flops"} {
+foreach {class label} $labels {
   puts [format "  %-20s %6d buffers %6d strings" $label [dict get $counts $class] [dict get $strings $class]]
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -90,3 +98,32 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 puts [format "cells less fill and taps: %d, %.1f um2" $cells $area]
+
+# Print the cell types of each class
+# A string that branches counts every buffer below its first, so its length is its buffer count.
+set master_names [lsort -unique [lmap key [dict keys $masters] {lindex $key 1}]]
+puts "hold buffer cells by class:"
+puts [format "  %-20s%s" class [join [lmap name $master_names {format " %20s" $name}] ""]]
+foreach {class label} $labels {
+  set row [lmap name $master_names {
+    format " %20d" [expr {[dict exists $masters [list $class $name]] ? [dict get $masters [list $class $name]] : 0}]
+  }]
+  puts [format "  %-20s%s" $label [join $row ""]]
+}
+
+# Print how many strings have each length
+set longest [tcl::mathfunc::max 0 {*}[lmap key [dict keys $lengths] {lindex $key 1}]]
+puts "hold strings by length in buffers:"
+set header ""
+for {set length 1} {$length <= $longest} {incr length} {
+  append header [format " %5d" $length]
+}
+puts [format "  %-20s%s" class $header]
+foreach {class label} $labels {
+  set row ""
+  for {set length 1} {$length <= $longest} {incr length} {
+    set key [list $class $length]
+    append row [format " %5d" [expr {[dict exists $lengths $key] ? [dict get $lengths $key] : 0}]]
+  }
+  puts [format "  %-20s%s" $label $row]
+}
