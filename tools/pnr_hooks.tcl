@@ -6,3 +6,13 @@
 proc repair_hold_only {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
 }
+
+# Swap cells to barred masters without a warning for each
+# The Vt swap gives the scan flops their barred twins, and the router warns on every such swap.
+proc quiet_barred_swaps {quiet} {
+  if {$quiet} {
+    suppress_message LPN 157
+  } else {
+    unsuppress_message LPN 157
+  }
+}
