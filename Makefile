@@ -17,9 +17,11 @@ CPUS ?= 0-7
 RTL_FILES := $(addprefix $(ROP_HOME)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROP_HOME)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(DONT_USE)" SYNTH_NETLIST_FILES=$(FLOW_BUILD)/synth/rop.v $(ORFS_TOOLS)
+# The stock flow on a configuration and a netlist: $(1) file under flow/, $(2) netlist
+orfs_run = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROP_HOME)/flow/$(1) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" SYNTH_NETLIST_FILES=$(2) $(ORFS_TOOLS)
+ORFS = $(call orfs_run,config.mk,$(FLOW_BUILD)/synth/rop.v)
 
 # A variable of the stock flow as our configuration sets it
 orfs_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROP_HOME)/flow/config.mk print-$(1) | sed 's/^$(1): //')
@@ -44,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -63,7 +65,7 @@ place: floorplan
 		$(ORFS) do-place)
 
 cts: place
-	$(call stage,cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl,place,\
+	$(call stage,cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_restitch.tcl,place,\
 		$(ORFS) do-cts)
 
 route: cts
@@ -250,6 +252,97 @@ eco-signoff: eco eco-views eco-synth
 	echo "eco-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
+# Release 1.2: a new layout of the release 1.1 function, from the synthesis of the patched sources that
+# make eco-synth writes, through the 1.0 flow with the settings of flow/config_1_2.mk, as the variant r12
+R12_BUILD := $(ROP_HOME)/build/r12
+R12_RESULTS := $(ORFS_WORK)/results/asap7/rop/r12
+R12_ORFS = $(call orfs_run,config_1_2.mk,$(ECO_BUILD)/synth/rop.v) FLOW_VARIANT=r12
+r12-floorplan: eco-synth
+	$(call stage,r12_floorplan,$(config_head); cat flow/config_1_2.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl constraints/rop_func.sdc,eco_synth,\
+		mkdir -p $(R12_RESULTS) && cp $(ECO_BUILD)/synth/rop.v $(R12_RESULTS)/1_2_yosys.v && \
+		cp constraints/rop_func.sdc $(R12_RESULTS)/1_2_yosys.sdc && $(R12_ORFS) do-1_synth do-floorplan)
+
+r12-place: r12-floorplan
+	$(call stage,r12_place,$(call config_section,Placement); cat flow/scan_stitch.tcl flow/scan_enable.tcl,r12_floorplan,\
+		$(R12_ORFS) do-place)
+
+r12-cts: r12-place
+	$(call stage,r12_cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
+		flow/sram_schedule.tcl flow/vt_swap.tcl flow/scan_restitch.tcl tools/pnr_hooks.tcl,r12_place,\
+		$(R12_ORFS) do-cts)
+
+r12-route: r12-cts
+	$(call stage,r12_route,$(call config_section,Routing); cat flow/post_grt_1_2.tcl tools/pnr_hooks.tcl,r12_cts,\
+		$(R12_ORFS) do-route)
+
+r12-final: r12-route
+	$(call stage,r12_final,cat flow/final.tcl,r12_route,\
+		$(R12_ORFS) do-final do-gds)
+
+# Standard-cell power of the 1.2 layout at idle, partial and full load, from the patched bench's activity
+R12_POWER_OUT := $(R12_BUILD)/power
+R12_POWER_INPUTS := signoff/rop_1_2.toml signoff/rop.limits.toml signoff/power_*.toml eco/design.json constraints/rop_func.sdc \
+	memory/*.sv $(ECO_SRC)/tb/rop_tb.sv $(ECO_SRC)/tests/cases/idle/* $(ECO_SRC)/tests/cases/partial/* \
+	$(ECO_SRC)/tests/cases/workload/* scripts/power_runs.sh
+r12-power: r12-final eco-sources
+	$(call stage,r12_power,cat $(R12_POWER_INPUTS) $(ECO_RTL_FILES); signoff --version,r12_final,\
+		scripts/power_runs.sh --config signoff/rop_1_2.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(R12_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(R12_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(R12_POWER_OUT)/partial_$${corner}/report.json --full $(R12_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the 1.2 layout, made by the rules of the 1.0 views
+R12_VIEWS := $(R12_BUILD)/views
+r12-views: r12-final r12-power
+	$(call stage,r12_views,cat $(VIEW_SOURCES) $(STAMPS)/r12_power.key,r12_final,\
+		rm -rf $(R12_VIEWS) $(R12_BUILD)/view_work && mkdir -p $(R12_VIEWS) $(R12_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(R12_RESULTS) VIEWS=$(R12_VIEWS) \
+			VIEW_WORK=$(R12_BUILD)/view_work POWER_OUT=$(R12_POWER_OUT) && ls -l $(R12_VIEWS))
+
+# Copy the 1.2 views that the repository keeps
+keep-r12-views:
+	mkdir -p views/r12
+	cp $(R12_VIEWS)/rop.lef $(R12_VIEWS)/rop_ss.lib $(R12_VIEWS)/rop_ff.lib views/r12/
+
+# Own checks of the 1.2 layout: clock gating and Vt mix of its DEF, the four-state run and the read-to-write
+# monitor on the patched sources, the floorplan check of its database, the scan flush of its netlist and its
+# hold buffers by class
+r12-checks: r12-final r12-power eco-sources
+	python3 scripts/check_clock_gating.py $(R12_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(R12_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(ECO_RTL_FILES)
+	BENCH_WORK=$(R12_BUILD)/bench $(BENCH_CMD) --design eco/design.json --bench-root $(ECO_SRC) --latency workload
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(R12_RESULTS)/6_final.odb FLOORPLAN_SYNTH=$(ECO_BUILD)/synth/results.txt
+	$(SCAN_FLUSH_CMD) --netlist $(R12_RESULTS)/6_final.v --listing $(R12_RESULTS)/scan_chains.txt --work $(R12_BUILD)/scan
+	$(MAKE) --no-print-directory hold-buffers STAGE=6_final RESULTS=$(R12_RESULTS) HOLD_OUT=$(R12_BUILD)
+	python3 scripts/check_recovery.py --hold-report $(R12_BUILD)/hold_buffers_6_final.txt --power-runs $(R12_POWER_OUT) \
+		$(foreach goal,$(R12_GOALS),--max "$(subst _, ,$(goal))")
+
+# Goals of release 1.2 beside those of signoff/rop_1_2.toml: the 1.1 figure less half the saving estimated in
+# runs/recovery_causes.rst, and the total hold buffers at most half of release 1.0's 7,269
+R12_GOALS := SRAM_inputs=1738 from_input_ports=2624 between_flops=309 scan_links=15 total=3634 \
+	full_load_SS_mW=37.04 idle_leakage_SS_mW=0.783
+
+# Whole sign-off of the 1.2 layout and its own checks: make r12-signoff SIGNOFF_ARGS=--release for a release
+r12-signoff: r12-final r12-views eco-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_1_2.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r12-checks || status=1; \
+	$(MAKE) --no-print-directory r12-power || status=1; \
+	echo "r12-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Release 1.2 from a clean clone: rebuild the 1.0 and 1.1 layouts and compare their DEFs with the recorded
+# hashes, then build and judge the 1.2 layout with the release bars
+release-1-2:
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco || status=1; \
+	sha256sum -c runs/def_hashes.sha256 || status=1; \
+	$(MAKE) --no-print-directory r12-signoff SIGNOFF_ARGS=--release || status=1; \
+	echo "release-1-2: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
 # Core outline from the synthesized area, for flow/config.mk
 outline: synth
 	@awk '/^area/ {area = $$2} /^registers/ {flops = $$2} END { \
@@ -266,8 +359,9 @@ ci-place: floorplan
 
 # Floorplan and scan targets of a saved stage: make check-floorplan FLOORPLAN_DB=$(RESULTS)/6_final.odb for the routed one
 FLOORPLAN_DB ?= $(RESULTS)/3_place.odb
+FLOORPLAN_SYNTH ?= $(FLOW_BUILD)/synth/results.txt
 check-floorplan: place
-	PLACED_DB=$(FLOORPLAN_DB) SYNTH_RESULTS=$(FLOW_BUILD)/synth/results.txt $(PNR_CMD) scripts/check_floorplan.tcl
+	PLACED_DB=$(FLOORPLAN_DB) SYNTH_RESULTS=$(FLOORPLAN_SYNTH) $(PNR_CMD) scripts/check_floorplan.tcl
 
 # Equivalence of a layout netlist with the RTL: make equiv EQUIV_INPUT=$(RESULTS)/6_final.odb for the routed one
 EQUIV_INPUT ?= $(RESULTS)/3_3_place_gp.odb
@@ -334,10 +428,29 @@ timing:
 	status=$$?; grep -E "^(worst|tns)|^  " $(FLOW_BUILD)/timing_$(STAGE)_$(MODE)_$(TIMING_CORNER).txt; exit $$status
 
 # Hold buffers of a saved stage by the class of path that they pad, at FF: make hold-buffers STAGE=6_final
+# (RESULTS=$(R12_RESULTS) HOLD_OUT=$(R12_BUILD) for the 1.2 layout)
+HOLD_OUT ?= $(FLOW_BUILD)
 hold-buffers:
 	CORNER_LIBS="$(call orfs_value,FAST_LIB_FILES)" STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
-	STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc taskset -c $(CPUS) $(PNR_CMD) scripts/hold_buffers.tcl > $(FLOW_BUILD)/hold_buffers_$(STAGE).txt 2>&1; \
-	status=$$?; sed -n '/^hold buffers/,$$p' $(FLOW_BUILD)/hold_buffers_$(STAGE).txt; exit $$status
+	STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc taskset -c $(CPUS) $(PNR_CMD) scripts/hold_buffers.tcl > $(HOLD_OUT)/hold_buffers_$(STAGE).txt 2>&1; \
+	status=$$?; sed -n '/^hold buffers/,$$p' $(HOLD_OUT)/hold_buffers_$(STAGE).txt; exit $$status
+
+# Hold of a saved stage with its hold buffers taken out, at FF, and setup at SS: make hold-causes STAGE=6_final
+hold-causes:
+	for corner in FAST SLOW; do \
+		CORNER_LIBS="$$(if [ $$corner = FAST ]; then echo '$(call orfs_value,FAST_LIB_FILES)'; else echo '$(call orfs_value,SLOW_LIB_FILES)'; fi)" \
+		STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc taskset -c $(CPUS) $(PNR_CMD) \
+			scripts/hold_causes.tcl > $(HOLD_OUT)/hold_causes_$(STAGE)_$$corner.txt 2>&1 || \
+			{ tail -5 $(HOLD_OUT)/hold_causes_$(STAGE)_$$corner.txt; exit 1; }; \
+		grep "^hold causes: done" $(HOLD_OUT)/hold_causes_$(STAGE)_$$corner.txt; \
+	done
+
+# Standard-cell power by class and Vt of each power run: make power-classes POWER_RUNS=$(ECO_POWER_OUT)
+POWER_RUNS ?= $(POWER_OUT)
+power-classes:
+	for run in idle_SS workload_SS workload_TT; do \
+		python3 scripts/power_classes.py --runs $(POWER_RUNS) --run $$run || exit 1; \
+	done
 
 # DEF and picture of a saved stage: make image STAGE=3_place
 image:

@@ -1,0 +1,13 @@
+# rop release 1.2 on ASAP7
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The SDC already holds the 8 ps hold uncertainty, so the margin only covers what the flow's estimate at
+# global route misses against the routed parasitics (doc/spec.rst, hold repair).
+export POST_CTS_TCL = $(ROP_FLOW)/post_cts_1_2.tcl
+export HOLD_SLACK_MARGIN = 4
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(ROP_FLOW)/post_grt_1_2.tcl
