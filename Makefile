@@ -258,7 +258,7 @@ R12_BUILD := $(ROP_HOME)/build/r12
 R12_RESULTS := $(ORFS_WORK)/results/asap7/rop/r12
 R12_ORFS = $(call orfs_run,config_1_2.mk,$(ECO_BUILD)/synth/rop.v) FLOW_VARIANT=r12
 r12-floorplan: eco-synth
-	$(call stage,r12_floorplan,$(config_head); cat flow/config_1_2.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl constraints/rop_func.sdc,eco_synth,\
+	$(call stage,r12_floorplan,$(config_head); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl constraints/rop_func.sdc,eco_synth,\
 		mkdir -p $(R12_RESULTS) && cp $(ECO_BUILD)/synth/rop.v $(R12_RESULTS)/1_2_yosys.v && \
 		cp constraints/rop_func.sdc $(R12_RESULTS)/1_2_yosys.sdc && $(R12_ORFS) do-1_synth do-floorplan)
 
@@ -267,7 +267,7 @@ r12-place: r12-floorplan
 		$(R12_ORFS) do-place)
 
 r12-cts: r12-place
-	$(call stage,r12_cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
+	$(call stage,r12_cts,$(call config_section,Clock tree); cat flow/config_1_2.mk flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
 		flow/sram_schedule.tcl flow/vt_swap.tcl flow/scan_restitch.tcl tools/pnr_hooks.tcl,r12_place,\
 		$(R12_ORFS) do-cts)
 

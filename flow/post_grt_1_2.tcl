@@ -19,7 +19,7 @@ set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set fast_buffers [get_lib_cells -quiet */BUF* -filter "dont_use == false"]
 unset_dont_use $hold_cells
 set_dont_use $fast_buffers
-repair_hold_only $::env(HOLD_SLACK_MARGIN)
+repair_hold_only $::env(HOLD_SLACK_MARGIN) $::env(ROP_HOLD_SETUP_MARGIN)
 unset_dont_use $fast_buffers
 set_dont_use $hold_cells
 
