@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -263,11 +263,11 @@ r12-floorplan: eco-synth
 		cp constraints/rop_func.sdc $(R12_RESULTS)/1_2_yosys.sdc && $(R12_ORFS) do-1_synth do-floorplan)
 
 r12-place: r12-floorplan
-	$(call stage,r12_place,$(call config_section,Placement); cat flow/scan_stitch.tcl flow/scan_enable.tcl,r12_floorplan,\
+	$(call stage,r12_place,$(call config_section,Placement); cat flow/config_1_2.mk flow/pin_places.tcl flow/scan_stitch.tcl flow/scan_enable.tcl,r12_floorplan,\
 		$(R12_ORFS) do-place)
 
 r12-cts: r12-place
-	$(call stage,r12_cts,$(call config_section,Clock tree); cat flow/config_1_2.mk flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
+	$(call stage,r12_cts,$(call config_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
 		flow/sram_schedule.tcl flow/vt_swap.tcl flow/scan_restitch.tcl tools/pnr_hooks.tcl,r12_place,\
 		$(R12_ORFS) do-cts)
 
@@ -305,10 +305,11 @@ keep-r12-views:
 	mkdir -p views/r12
 	cp $(R12_VIEWS)/rop.lef $(R12_VIEWS)/rop_ss.lib $(R12_VIEWS)/rop_ff.lib views/r12/
 
-# Own checks of the 1.2 layout: clock gating and Vt mix of its DEF, the four-state run and the read-to-write
+# Own checks of the 1.2 layout: its pins and arcs against release 1.1, clock gating and Vt mix of its DEF, the four-state run and the read-to-write
 # monitor on the patched sources, the floorplan check of its database, the scan flush of its netlist and its
 # hold buffers by class
-r12-checks: r12-final r12-power eco-sources
+r12-checks: r12-final r12-power r12-views eco-sources
+	python3 scripts/compare_views.py --old views/eco --new $(R12_VIEWS) --threshold 5
 	python3 scripts/check_clock_gating.py $(R12_RESULTS)/6_final.def
 	python3 scripts/check_vt_mix.py $(R12_RESULTS)/6_final.def
 	$(FOUR_STATE_CMD) $(ECO_RTL_FILES)
@@ -332,6 +333,10 @@ r12-signoff: r12-final r12-views eco-synth
 	$(MAKE) --no-print-directory r12-power || status=1; \
 	echo "r12-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Pin places of the routed release 1.0 layout, which release 1.2 keeps
+pin-places: final
+	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --out flow/pin_places.tcl
 
 # Release 1.2 from a clean clone: rebuild the 1.0 and 1.1 layouts and compare their DEFs with the recorded
 # hashes, then build and judge the 1.2 layout with the release bars
@@ -379,10 +384,12 @@ checks:
 function:
 	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/function
 
-# Function checks of the ECO configuration on the patched copy, with the patched model's tests
+# Function checks of the ECO configuration on the patched copy, with the patched model's tests, and the lock
+# check of the 1.2 configuration, whose design and bench are those of the ECO
 eco-function: eco-sources
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run signoff/rop_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/eco_function
+	signoff run signoff/rop_1_2.toml --only lock --out $(ROP_HOME)/build/ci/r12_lock
 
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
 CI_STAGES := model-tests check-tests function eco-function ring-unit place equiv early floorplan own-checks
@@ -460,7 +467,7 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1: make signoff SIGNOFF_ARGS=--release for a release
+# ECO of release 1.1 and the layout of release 1.2: make signoff SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
 	status=0; start=$$(date +%s); \
@@ -472,7 +479,8 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory power || status=1; \
 	echo "signoff: release 1.0 sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "signoff: both releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory r12-signoff || status=1; \
+	echo "signoff: the three releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios
@@ -501,6 +509,11 @@ picture:
 eco-picture: eco
 	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(ECO_BUILD) RESULTS=$(ECO_RESULTS)
 	convert $(ECO_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
+
+# Small layout picture for the README, from the layout of release 1.2
+r12-picture: r12-final
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(R12_BUILD) RESULTS=$(R12_RESULTS)
+	convert $(R12_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 early: place
 	STAGE_DB=$(RESULTS)/3_place.odb STAGE_DEF=$(FLOW_BUILD)/rop_3_place.def $(PNR_CMD) flow/write_def.tcl

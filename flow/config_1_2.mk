@@ -2,6 +2,10 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Placement
+# The pins stay where release 1.0 placed them, so that the chip sees the same abstract.
+export PRE_IO_PLACEMENT_TCL = $(ROP_FLOW)/pin_places.tcl
+
 # Clock tree
 # The SDC already holds the 8 ps hold uncertainty, so the hold margin only covers what the flow's estimate at
 # global route misses against the routed parasitics, up to 6.7 ps at an SRAM input whose clock the schedule

@@ -87,7 +87,7 @@ def main():
         verdict = "pass" if value <= limit else "FAIL"
         failed += verdict == "FAIL"
         print(f"check_recovery: {name:22s} {value:12.3f} goal at most {limit:12.3f} {verdict}")
-    print(f"check_recovery: {len(args.max) - failed} of {len(args.max)} goals met")
+    print(f"check_recovery: {'FAIL' if failed else 'PASS'}, {len(args.max) - failed} of {len(args.max)} goals met")
     return 1 if failed else 0
 
 
