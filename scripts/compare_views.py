@@ -88,22 +88,26 @@ def compare_arcs(corner, old_path, new_path, threshold, listed):
             # A table on another grid is compared at its smallest and largest entries
             regridded += 1
             worst = max((min(new[key]) - min(old[key]), max(new[key]) - max(old[key])), key=abs)
-        moves.append((worst, key))
+        moves.append((worst, key, new[key][0] - old[key][0]))
     moves.sort(key=lambda entry: -abs(entry[0]))
     moved = [entry for entry in moves if abs(entry[0]) > threshold]
     print(f"compare_views: {corner}: {len(moves)} tables ({regridded} on another grid, compared at their ends), "
           f"{len(moved)} moved more than {threshold} ps, largest {moves[0][0]:+.2f} ps")
+    # Group the moved tables by bus, with the range of the largest change and of the change at the first entry,
+    # the fastest input slew and the smallest load or slew of the other index
     groups = {}
-    for worst, (pin, related, kind, table) in moved:
+    for worst, (pin, related, kind, table), first in moved:
         bus = re.sub(r"\[\d+\]", "[*]", pin)
-        entry = groups.setdefault((bus, related, kind, table), [0, 0.0, 0.0])
+        entry = groups.setdefault((bus, related, kind, table), [0, 0.0, 0.0, 0.0, 0.0])
         entry[0] += 1
         entry[1] = min(entry[1], worst)
         entry[2] = max(entry[2], worst)
+        entry[3] = min(entry[3], first)
+        entry[4] = max(entry[4], first)
     rows = sorted(groups.items(), key=lambda item: -max(abs(item[1][1]), abs(item[1][2])))
-    for (bus, related, kind, table), (count, low, high) in rows[:listed]:
+    for (bus, related, kind, table), (count, low, high, first_low, first_high) in rows[:listed]:
         print(f"compare_views:   {bus:22s} {related:10s} {kind:22s} {table:16s} {count:5d} tables "
-              f"{low:+8.2f} to {high:+8.2f} ps")
+              f"{low:+8.2f} to {high:+8.2f} ps, first entry {first_low:+8.2f} to {first_high:+8.2f} ps")
     if len(rows) > listed:
         print(f"compare_views:   and {len(rows) - listed} more groups")
 

@@ -177,6 +177,30 @@ expect PASS "abstract check, the committed abstract" \
 expect PASS "timing models, the committed SS and FF models" \
   python3 scripts/check_view_corners.py --slow views/rop_ss.lib --fast views/rop_ff.lib
 
+
+# Hold buffers and power against release goals
+RECOVERY=$CASES/recovery
+expect PASS "recovery goals, every figure at its goal" \
+  python3 scripts/check_recovery.py --hold-report $RECOVERY/hold_buffers.txt --power-runs $RECOVERY/runs \
+    --max total=10 --max "SRAM inputs=4" --max "full load SS mW=0.011" --max "idle leakage SS mW=0.00001"
+expect FAIL "recovery goals, one more hold buffer than the goal" \
+  python3 scripts/check_recovery.py --hold-report $RECOVERY/hold_buffers.txt --power-runs $RECOVERY/runs --max total=9
+expect_message "do not add up" "recovery goals, classes that do not add up to the total" \
+  python3 scripts/check_recovery.py --hold-report $RECOVERY/hold_buffers_bad_sum.txt --power-runs $RECOVERY/runs --max total=20
+
+# Pins and arcs of one release's views against another's
+expect PASS "view comparison, release 1.1 against release 1.0" \
+  python3 scripts/compare_views.py --old views --new views/eco --threshold 5
+mkdir -p $SCRATCH/moved_pin && cp views/eco/rop_ss.lib views/eco/rop_ff.lib $SCRATCH/moved_pin/ &&
+  sed '0,/RECT  98.208 247.506 98.232 247.59 ;/s//RECT  100.896 247.506 100.92 247.59 ;/' views/eco/rop.lef > $SCRATCH/moved_pin/rop.lef
+expect_message "pins changed their shapes" "view comparison, the clock pin moved" \
+  python3 scripts/compare_views.py --old views/eco --new $SCRATCH/moved_pin
+
+# Views of release 1.2
+expect PASS "abstract check, the committed 1.2 abstract" \
+  python3 scripts/check_lef.py views/r12/rop.lef
+expect PASS "timing models, the committed 1.2 SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/r12/rop_ss.lib --fast views/r12/rop_ff.lib
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
