@@ -5,6 +5,7 @@ set -uo pipefail
 ROP_HOME=$(cd "$(dirname "$0")/.." && pwd)
 RTL_ROOT=$ROP_HOME
 BENCH_ROOT=$ROP_HOME
+BENCH_LINK=
 DESIGN=design.json
 TEST=
 SEED=1
@@ -12,7 +13,7 @@ LATENCY=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl-root) RTL_ROOT=$(realpath "$2"); shift 2 ;;
-    --bench-root) BENCH_ROOT=$(realpath "$2"); shift 2 ;;
+    --bench-root) BENCH_ROOT=$(realpath "$2"); BENCH_LINK=$2; shift 2 ;;
     --design) DESIGN=$2; shift 2 ;;
     --seed) SEED=$2; shift 2 ;;
     --latency) LATENCY=1; shift ;;
@@ -51,6 +52,11 @@ done
 WORK=$(realpath -m "${BENCH_WORK:-$ROP_HOME/build/targets/bench/$TEST}")
 mkdir -p "$WORK"
 ln -sfn "$BENCH_ROOT/tests" "$WORK/tests"
+
+# Give a patched bench its copy under the same path from the project root, by which it names its cases
+if [ -n "$BENCH_LINK" ] && [ "${BENCH_LINK#/}" = "$BENCH_LINK" ]; then
+  mkdir -p "$WORK/$(dirname "$BENCH_LINK")" && ln -sfn "$BENCH_ROOT" "$WORK/$BENCH_LINK"
+fi
 printf '%s\n' "${RTL[@]}" "$ROP_HOME"/memory/*.sv "$GATE_MODEL" "${BENCH[@]}" > "$WORK/files.f"
 echo "bench: test $TEST, seed $SEED, monitor $([ $LATENCY -eq 1 ] && echo on || echo off), RTL of $DESIGN from $RTL_ROOT, bench from $BENCH_ROOT, log in $WORK/sim.log"
 
