@@ -234,3 +234,79 @@ runs are named as in the specification.
        table, and the equivalence checks prove the ECO netlist equal to the
        patched RTL.
      - model tests, the ECO sign-off's ``equiv`` and ``rtl`` checks
+   * - DR-23
+     - Release 1.2 clocks each SRAM ahead of its inputs. A step up the tree
+       that only the write data's setup bounds leaves the read enable that
+       the issue logic presents in the issue cycle short at SS: on
+       ``u_source1_buffer`` the chip enable had 79.3 ps at SS before repair,
+       and a second step costs about 40 ps more.
+     - serious
+     - Each step must leave every input of that clock pin, chip enable and
+       shared address included, 20 ps of setup at SS, and the read paths the
+       hold margin at FF. The source buffers stop one step up and keep hold
+       strings on their write data.
+     - the schedule's table in the clock-tree log and the sign-off's slack
+       check at SS and FF (run record ``recovery_layout``)
+   * - DR-24
+     - Hold repair after the Vt swap can spend the setup slack that the swap
+       left. In the first 1.2 layout an HB1 at global route took a path from
+       about 40 ps to +7.1 ps, under the 20 ps goal, and a 4 ps hold margin
+       left bank 2's chip enable at -2.4 ps once its clock had moved.
+     - serious
+     - Hold repair keeps 20 ps of setup slack, and the hold margin is 8 ps,
+       above the 6.7 ps that the flow missed there.
+     - second 1.2 layout's slack check, +24.3 ps setup and +3.5 ps hold
+       (run record ``recovery_layout``)
+   * - DR-25
+     - The stock setup repair at global route moved 12,706 cells to another
+       Vt in release 1.0, so it would undo a Vt swap made at the clock tree.
+     - moderate
+     - The global-route repair of release 1.2 runs with the Vt held, and only
+       sizes and buffers.
+     - SLVT share in ``make r12-checks`` (2.5% in the second layout)
+   * - DR-P1
+     - Goals set beyond what the fixes can give would fail the release on an
+       estimate, and a total goal above the sum of the classes would not bind.
+     - moderate
+     - Every goal is the release 1.1 figure less half the estimated saving,
+       class by class, and the total takes the lower of the classes' sum
+       (4,686) and half of 7,269 (3,634).
+     - run record ``recovery_causes`` (goals committed before the first 1.2
+       run), ``scripts/check_recovery.py`` in ``make r12-checks``
+   * - DR-P2
+     - A release run with ``--release`` against a goal that is listed as
+       open must report it and not hide it.
+     - moderate
+     - A goal that three attempts miss stays in ``tb/pending`` with its best
+       figure, the release run reports it, and the README names it.
+     - the release 1.2 run record lists every open row, none at its start
+   * - DR-P3
+     - A Vt swap that reads the slack without OCV or the 27 ps uncertainty,
+       swaps clock cells, or runs after hold repair could break setup, skew
+       or hold.
+     - serious
+     - ``flow/vt_swap.tcl`` times the slow corner with the flow's SDC (5% OCV,
+       27 ps uncertainty), keeps 25 ps on every path through a swapped cell,
+       leaves out every cell that drives a clock net, and runs before hold
+       repair. Hold at FF and the port registers' window are judged after it.
+     - the swap's summary in the clock-tree log, the sign-off's ``slack`` and
+       ``clocks`` checks on the 1.2 layout
+   * - DR-P4
+     - An SRAM schedule set from one input group, or by hand in the SDC,
+       would pass the tree builder and fail an issue-cycle read at SS, and
+       would move the views' arcs and the latency that the chip balances.
+     - serious
+     - All eight SRAM clock pins are scheduled in the tree, each bounded by
+       the setup at SS of every input. The 1.2 views are compared arc by
+       arc with release 1.1, and the mean latency with 319 ps.
+     - run record ``recovery_layout``, ``doc/integration.rst`` (release 1.2)
+   * - DR-P5
+     - A flow change for release 1.2 could move the release 1.0 or 1.1
+       layout unseen, and a release clone without the locked files does not
+       judge the lock.
+     - serious
+     - A clean clone of ``05a6936`` recorded both DEF hashes before any flow
+       change. ``make release-1-2`` rebuilds both and checks them with
+       ``sha256sum -c``, and the release clone lies beside a copy of the
+       locked files.
+     - run records ``rebuild_hashes`` and ``release_1_2``

@@ -287,3 +287,48 @@ Standard-cell power, idle       2.62 mW at SS (2.58 mW), from the leakage of
 Use the release 1.1 views with the release 1.1 GDS and netlist. The power
 figures come from ``make eco-power`` on the ECO layout with the patched
 bench (``runs/eco_clamp.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 in a new layout, with fewer hold
+buffers and less leakage (``doc/spec.rst``, SRAM clock schedule and hold
+repair, and threshold voltage). ``make r12-views`` writes its views into
+``build/r12/views`` by the rules above, and the LEF abstract and both timing
+models are kept in ``views/r12``. The outline, keep-out, macro places and
+orientations, power grid and bumps and the eight scan chains by clock domain
+are those of release 1.0. Every signal pin is placed where release 1.0 placed
+it. For the chip, this changes:
+
+=============================== ==============================================
+Item                            Release 1.2 against release 1.1
+=============================== ==============================================
+Ports, pin shapes, pin order,   unchanged: the same 1,145 pins with the same
+outline                         layers and shapes (``scripts/compare_views.py``)
+Timing models                   the same 4,564 tables, most of them moved,
+                                since every path inside is new (below)
+Clock insertion, ``clk``        322 ps at SS (319 ps), within 1% of release
+                                1.1, skew at the registers 30.6 ps
+Port registers                  within 16.7 ps of the mean arrival (25.1 ps)
+Scan chains                     eight chains of the same lengths, in the new
+                                layout's order (``build/r12/views``)
+Standard-cell power, full load  35.69 mW at SS (37.45 mW), 44.38 mW at TT
+                                (45.79 mW)
+Standard-cell power, idle       2.31 mW at SS (2.62 mW), of which leakage
+                                0.55 mW (0.95 mW)
+=============================== ==============================================
+
+The timing models move because the cells behind the ports changed: the Vt
+swap slowed every path that had more than 25 ps to spare, and hold repair now
+pads the input paths with HB cells. At SS, at the tables' first entry
+(fastest slew, least load), the clock-to-output of ``drain_data`` moved by
+-53 to +156 ps and of ``scan_out`` by -49 to +97 ps, and the setup of
+``quad_color`` and ``fill_data`` by -129 to +79 ps. Every port still meets
+the specification's budget against the mean arrival, which is what the
+sign-off judges, so a chip built to those budgets needs no change. If you
+time the block by its models rather than by the budgets, use the release 1.2
+models with the release 1.2 GDS and netlist. The full list comes from
+``python3 scripts/compare_views.py --old views/eco --new views/r12``.
+
+The power figures come from ``make r12-power`` on the 1.2 layout with the
+patched bench (``runs/recovery_layout.rst``).

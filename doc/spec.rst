@@ -492,6 +492,48 @@ gates would be needed every 11 flops to meet the clock-pin slew, about 1,230
 gates whose clock pins switch even when disabled. Those pins alone would
 take about a third of idle power. Gates of 40 flops need about 340.
 
+SRAM clock schedule and hold repair
+-----------------------------------
+
+The SRAM views ask for 50 ps of hold on every input, so with the 8 ps
+uncertainty and the derates an SRAM input needs 76 to 111 ps of data delay at
+FF, more than a write-data path from its register has. From release 1.2 the
+SRAMs are clocked ahead of their inputs instead of padding every input.
+After the tree is built, ``flow/sram_schedule.tcl`` moves each SRAM clock
+buffer (``clkbuf_sram_*``) up the tree one buffer at a time, until the clock
+pin's inputs reach the hold margin at FF or the next step would leave one of
+them under 20 ps of setup slack at SS. That bounds the earliness at FF by the
+least setup slack at SS less 20 ps, over the tree's SS to FF delay ratio of
+about 1.7, and each step must also leave the SRAM's read paths the hold
+margin. The read paths only gain setup from the earlier clock. The source
+buffers stop one buffer up, short of their need, because their chip enables
+from the issue logic bound them at SS. Their write data keeps hold strings.
+
+Hold is repaired at the clock tree and again at global route with the kit's
+hold-buffer cells, HB1xp67 to HB4xp67 in RVT, which give 18 to 46 ps at FF
+where a BUFx2 gives 21 ps. The dont-use list bars them from every other
+step, and the faster buffers are barred while hold is repaired. The repair
+margin is 8 ps above the SDC's 8 ps uncertainty. It covers what the flow's
+estimate at global route misses against the routed parasitics. In release
+1.0 that was at most 4.0 ps at the ends under 20 ps (run record
+``recovery_causes``), and in the first 1.2 layout 6.7 ps at an SRAM chip
+enable whose clock the schedule had moved (run record ``recovery_layout``).
+Only ends under the margin are padded, and the repair may not take a path
+under 20 ps of setup slack, the release's setup goal.
+
+Threshold voltage
+-----------------
+
+Synthesis and setup repair pick among LVT, RVT and SLVT cells, and the clock
+tree is built of LVT buffers. After setup repair at the clock tree,
+``flow/vt_swap.tcl`` moves cells to a higher Vt (SLVT to LVT or RVT, LVT to
+RVT) wherever every path through them keeps at least 25 ps of setup slack at
+SS with OCV and the 27 ps uncertainty, just above the 24.7 ps of release
+1.1's routed layout. Clock buffers, clock gates and the SRAM clock buffers
+are never swapped. The setup repair at global route may size cells but not
+lower their Vt, so that it cannot undo the swap. SLVT stays well under the
+specification's 32% of cells.
+
 Power plan
 ----------
 
@@ -705,6 +747,12 @@ benches of the lane, the control path and the ring. Half of the ring unit
 runs clock the core at 10.4 to 18.3 ns against the 4 ns ring clock and send
 arms back to back, so that the ring node holds a new request until the
 previous acknowledge has fallen (run record ``ring_wait``).
+
+Release 1.2 is a new layout of the same function, so its own checks add to
+these the hold buffers by class and the standard-cell power at SS against
+the release's goals (``scripts/check_recovery.py``), and its pins and timing
+arcs against release 1.1 (``scripts/compare_views.py``). The read-to-write
+monitor runs on the patched sources there.
 
 The order of quads, fills, write-backs and state switches on one line is
 model-checked in Murphi (``make model``), in two models at the smallest

@@ -36,3 +36,8 @@ of the last whole sign-off run, written by its ``--record`` option.
    "ECO sign-off", "70b3388", "whole sign-off of rop_eco, PASS, with --record", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "eco_clamp.rst"
    "release 1.1", "fcd2117", "clean clone, make signoff with --release for both releases, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "release_1_1.rst"
    "rebuild of 1.0 and 1.1", "05a6936", "clean clone, make eco, both DEFs byte-identical", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "rebuild_hashes.rst"
+   "hold and leakage causes of 1.1", "32f91b8", "hold buffers, hold causes and power by class on the 1.1 layout", "n/a", "n/a", "n/a", "n/a", "n/a", "7,270 hold buffers", "recovery_causes.rst"
+   "1.2 first layout", "b6a2e59", "GDS, slack check FAIL (setup goal, hold)", "+7.1", "0", "-2.4 (FF)", "1 edge (free tracks)", "0", "cells 13,409 um2", "recovery_layout.rst"
+   "1.2 second layout", "fe3f59d", "GDS, slack check PASS, 625 pins moved", "+24.3", "0", "+3.5 (FF)", "n/a", "0", "cells 13,407 um2", "recovery_layout.rst"
+   "1.2 third layout", "7f80173", "GDS, slack check PASS, pins as in 1.0", "+21.7", "0", "+4.1 (FF)", "2 edges (free tracks)", "0", "cells 13,376 um2", "recovery_layout.rst"
+   "1.2 sign-off", "3c4a3ed", "whole sign-off of rop_1_2, PASS, with --record; own checks PASS after de200d3", "+21.7", "0", "+4.1 (FF)", "n/a", "0", "cells 13,375 um2", "recovery_layout.rst"

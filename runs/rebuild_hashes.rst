@@ -23,12 +23,12 @@ Both DEFs came out byte-identical to those of the working tree that the
 release 1.1 sign-off judged. Their hashes are kept in
 ``runs/def_hashes.sha256``, written by ``sha256sum`` in the clone's root:
 
-======= ================================================================== =============================================
-Release SHA-256                                                             DEF
-======= ================================================================== =============================================
+======= ==================================================================== ========================================
+Release SHA-256                                                              DEF
+======= ==================================================================== ========================================
 1.0     ``a2500d1a5e4c66c3e5570d726928e9d37f888f54858b74aa3c6128a9c840331e`` ``results/asap7/rop/base/6_final.def``
 1.1     ``920bf1c9f35e9f3a13e5f204b71ecaba6d45c528905d0dd60d36d0b6acd03a02`` ``results/asap7/rop/eco/6_final.def``
-======= ================================================================== =============================================
+======= ==================================================================== ========================================
 
 ``make release-1-2`` rebuilds both layouts first and checks them against this
 file with ``sha256sum -c``, so that any later change to a script that the 1.0

@@ -84,18 +84,18 @@ pin, and setup at SS of the worst clocked input (hold buffers out, placement
 parasitics). The bounded ring crossing into the chip enables
 (``set_max_delay -ignore_clock_latency``) does not move with the clock.
 
-============================ ======== ========= ======== ============ ========== =======
-Clock pin                    FF pin   FF flops  FF hold  Need at 4 ps SS setup   SS/FF
-============================ ======== ========= ======== ============ ========== =======
-``u_cache_bank0.u_ram/clk``  225.0    198.0     -3.9     7.9          145.4      1.72
-``u_cache_bank1.u_ram/clk``  225.0    198.0     -8.0     12.0         117.8      1.72
-``u_cache_bank2.u_ram/clk``  209.7    199.4     -13.1    17.1         134.7      1.71
-``u_cache_bank3.u_ram/clk``  209.3    199.4     -11.3    15.3         142.0      1.71
-``u_header_buffer.u_ram/wclk`` 212.8  205.5     -15.3    19.3         503.8      1.74
-``u_header_buffer.u_ram/rclk`` 212.1  196.2     -4.7     8.7          442.7      1.74
-``u_source0_buffer.u_ram/clk`` 222.9  200.6     -43.9    47.9         151.6      1.71
-``u_source1_buffer.u_ram/clk`` 206.3  200.7     -26.5    30.5         116.1      1.73
-============================ ======== ========= ======== ============ ========== =======
+================================ ======== ========= ======== ============ ========== =======
+Clock pin                        FF pin   FF flops  FF hold  Need at 4 ps SS setup   SS/FF
+================================ ======== ========= ======== ============ ========== =======
+``u_cache_bank0.u_ram/clk``      225.0    198.0     -3.9     7.9          145.4      1.72
+``u_cache_bank1.u_ram/clk``      225.0    198.0     -8.0     12.0         117.8      1.72
+``u_cache_bank2.u_ram/clk``      209.7    199.4     -13.1    17.1         134.7      1.71
+``u_cache_bank3.u_ram/clk``      209.3    199.4     -11.3    15.3         142.0      1.71
+``u_header_buffer.u_ram/wclk``   212.8    205.5     -15.3    19.3         503.8      1.74
+``u_header_buffer.u_ram/rclk``   212.1    196.2     -4.7     8.7          442.7      1.74
+``u_source0_buffer.u_ram/clk``   222.9    200.6     -43.9    47.9         151.6      1.71
+``u_source1_buffer.u_ram/clk``   206.3    200.7     -26.5    30.5         116.1      1.73
+================================ ======== ========= ======== ============ ========== =======
 
 "FF pin" is the clock arrival at the SRAM pin and "FF flops" the mean arrival
 at the flops that launch into it, in ps. The banks' setup at SS is bound by

@@ -24,6 +24,31 @@ rop,setup_slack_ns,0.024651
 rop,synth_cells,76845
 rop,timed_endpoints,73308
 rop,wire_length_um,568944
+rop_1_2,bench_backpressure_blends_per_clock,2
+rop_1_2,bench_blends_per_clock,2
+rop_1_2,bench_cycles,4625
+rop_1_2,bench_draw_switch_clocks,2
+rop_1_2,bench_draw_switch_worst_clocks,2
+rop_1_2,bench_fill_stream_blends_per_clock,2
+rop_1_2,bench_fill_wait_worst_clocks,2
+rop_1_2,bench_one_bank_blends_per_clock,2
+rop_1_2,bench_partial_blends_per_clock,0.5
+rop_1_2,bench_read_to_write_worst_clocks,13
+rop_1_2,bench_window_end_ns,3676.3
+rop_1_2,bench_window_start_ns,1191.7
+rop_1_2,cell_area_um2,13375.5
+rop_1_2,core_area_um2,39462.3
+rop_1_2,die_area_um2,41232.6
+rop_1_2,excepted_endpoints,3472
+rop_1_2,exceptions,14
+rop_1_2,hold_slack_ns,0.004131
+rop_1_2,max_delays_ns,0.888
+rop_1_2,period_ns,0.888
+rop_1_2,power_mw,69.881
+rop_1_2,setup_slack_ns,0.021738
+rop_1_2,synth_cells,77301
+rop_1_2,timed_endpoints,73308
+rop_1_2,wire_length_um,559516
 rop_eco,bench_backpressure_blends_per_clock,2
 rop_eco,bench_blends_per_clock,2
 rop_eco,bench_cycles,4625
