@@ -41,3 +41,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.2 second layout", "fe3f59d", "GDS, slack check PASS, 625 pins moved", "+24.3", "0", "+3.5 (FF)", "n/a", "0", "cells 13,407 um2", "recovery_layout.rst"
    "1.2 third layout", "7f80173", "GDS, slack check PASS, pins as in 1.0", "+21.7", "0", "+4.1 (FF)", "2 edges (free tracks)", "0", "cells 13,376 um2", "recovery_layout.rst"
    "1.2 sign-off", "3c4a3ed", "whole sign-off of rop_1_2, PASS, with --record; own checks PASS after de200d3", "+21.7", "0", "+4.1 (FF)", "n/a", "0", "cells 13,375 um2", "recovery_layout.rst"
+   "release 1.2", "f8db310", "clean clone beside the lock copy, make release-1-2, PASS; 1.0 and 1.1 DEFs OK", "+21.7", "0", "+4.1 (FF)", "n/a", "0", "cells 13,375 um2", "release_1_2.rst"
+   "CI of 1.2", "9e0b066", ".ci/run from a fresh clone, 10 of 10 stages (f8db310 stopped at stage 4)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_2.rst"
