@@ -2,8 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 was judged on commit ``f8db310``. A clean clone of that commit,
-with an empty build folder, lay beside a reference copy of the locked files
-(``../shared/lock``), so that the sign-off's lock check had something to
+with an empty build folder, lay beside a reference copy of the locked files,
+where the sign-off's lock check looks for them, so that it had something to
 compare. It ran ``make release-1-2`` to its end on the machine's default
 settings (eight threads on cores 0 to 7). The target rebuilt release 1.0 and
 the ECO of release 1.1 and checked both DEFs against ``runs/def_hashes.sha256``,
