@@ -35,7 +35,7 @@ of the last whole sign-off run, written by its ``--record`` option.
    "ECO power", "7c45716", "power at SS and TT", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "eco_clamp.rst"
    "ECO sign-off", "70b3388", "whole sign-off of rop_eco, PASS, with --record", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "eco_clamp.rst"
    "release 1.1", "fcd2117", "clean clone, make signoff with --release for both releases, PASS", "+24.7", "0", "+11.6 (FF)", "n/a", "0", "cells 13,821 um2", "release_1_1.rst"
-   "rebuild of 1.0 and 1.1", "05a6936", "clean clone, make eco, both DEFs byte-identical", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "rebuild_hashes.rst"
+   "rebuild of 1.0 and 1.1", "05a6936", "clean clone, make eco, both DEFs byte-identical; again with the refactored clock-tree hook, both OK", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "rebuild_hashes.rst"
    "hold and leakage causes of 1.1", "32f91b8", "hold buffers, hold causes and power by class on the 1.1 layout", "n/a", "n/a", "n/a", "n/a", "n/a", "7,270 hold buffers", "recovery_causes.rst"
    "1.2 first layout", "b6a2e59", "GDS, slack check FAIL (setup goal, hold)", "+7.1", "0", "-2.4 (FF)", "1 edge (free tracks)", "0", "cells 13,409 um2", "recovery_layout.rst"
    "1.2 second layout", "fe3f59d", "GDS, slack check PASS, 625 pins moved", "+24.3", "0", "+3.5 (FF)", "n/a", "0", "cells 13,407 um2", "recovery_layout.rst"

@@ -30,6 +30,14 @@ Release SHA-256                                                              DEF
 1.1     ``920bf1c9f35e9f3a13e5f204b71ecaba6d45c528905d0dd60d36d0b6acd03a02`` ``results/asap7/rop/eco/6_final.def``
 ======= ==================================================================== ========================================
 
+Before the first 1.2 flow commit, the same clone took the working tree's new
+``flow/post_cts.tcl``, which sources its unchanged first part from
+``flow/sram_clocks.tcl``, with the Makefile's ``orfs_run`` function and the
+``PNR_HOOKS`` entry of ``tools/tools.mk``, and ran ``make eco`` again. The
+clock tree, route and final stages and the ECO ran again in 228 s, and
+``sha256sum -c`` gave ``OK`` for both DEFs, so the change keeps the 1.0
+behavior as its default.
+
 ``make release-1-2`` rebuilds both layouts first and checks them against this
 file with ``sha256sum -c``, so that any later change to a script that the 1.0
 flow runs shows up as a failed line there. Only the DEFs were compared. The
