@@ -133,3 +133,7 @@ stages in 14 minutes 53 s. A first run, of ``f8db310``, stopped at its fourth
 stage, because CI's clone has no reference copy of the locked files and a
 sign-off run of the lock check alone then judges nothing and fails;
 ``9e0b066`` runs the 1.2 configuration's design check with it.
+
+After the release record, ``.ci/run`` in a fresh clone of commit ``9334f53``
+with an empty home folder and the default eight cores passed all 10 stages in
+15 minutes 22 s.
