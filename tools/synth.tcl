@@ -36,7 +36,9 @@ set_design_rules -same_polarity
 set sources $::env(RTL_FILES)
 read_rtl -top rop -parameter LANES=$lanes {*}$sources
 
-read_sdc -read_dir /opt/signoff $root/constraints/rop_func.sdc
+# Read the functional constraints, those of a speed grade where SYNTH_SDC names them
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "$root/constraints/rop_func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize
 
