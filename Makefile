@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -334,6 +334,50 @@ r12-signoff: r12-final r12-views eco-synth
 	echo "r12-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
+# Release 1.3: the release 1.1 function at the 1.2 GHz speed grade, synthesized and laid out against
+# constraints/rop_func_1200.sdc with the settings of flow/config_1_3.mk, as the variant r13
+R13_BUILD := $(ROP_HOME)/build/r13
+R13_RESULTS := $(ORFS_WORK)/results/asap7/rop/r13
+R13_SDC := constraints/rop_func_1200.sdc
+R13_RTL_FILES = $(ECO_RTL_FILES)
+R13_ORFS = $(call orfs_run,config_1_3.mk,$(R13_BUILD)/synth/rop.v) FLOW_VARIANT=r13
+
+# Lines under one heading in the three configuration files that the variant reads
+r13_section = awk 'FNR == 1 {last = ""} last == "" && /^\# / {on = ($$0 == "\# $(1)")} on; {last = $$0}' flow/config.mk flow/config_1_2.mk flow/config_1_3.mk
+
+r13-synth: eco-sources
+	$(call stage,r13_synth,cat $(R13_RTL_FILES) eco/design.json $(R13_SDC) tools/synth.tcl; echo LANES=$(LANES),,\
+		mkdir -p $(R13_BUILD)/synth && \
+		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(R13_BUILD)/synth RTL_FILES="$(R13_RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
+		SYNTH_SDC=$(ROP_HOME)/$(R13_SDC) taskset -c $(CPUS) $(SYNTH_CMD) > $(R13_BUILD)/synth/synth.log 2>&1; status=$$?; \
+		grep -E "$(SYNTH_LOG_LINES)" $(R13_BUILD)/synth/synth.log; exit $$status)
+
+r13-floorplan: r13-synth
+	$(call stage,r13_floorplan,$(config_head); $(call r13_section,Netlist and constraints); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl $(R13_SDC),r13_synth,\
+		mkdir -p $(R13_RESULTS) && cp $(R13_BUILD)/synth/rop.v $(R13_RESULTS)/1_2_yosys.v && \
+		cp $(R13_SDC) $(R13_RESULTS)/1_2_yosys.sdc && $(R13_ORFS) do-1_synth do-floorplan)
+
+r13-place: r13-floorplan
+	$(call stage,r13_place,$(call r13_section,Placement); cat flow/pin_places.tcl flow/scan_stitch.tcl flow/scan_enable.tcl,r13_floorplan,\
+		$(R13_ORFS) do-place)
+
+r13-cts: r13-place
+	$(call stage,r13_cts,$(call r13_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
+		flow/sram_schedule.tcl flow/vt_swap.tcl flow/scan_restitch.tcl tools/pnr_hooks.tcl,r13_place,\
+		$(R13_ORFS) do-cts)
+
+r13-grt: r13-cts
+	$(call stage,r13_grt,$(call r13_section,Routing); cat flow/post_grt_1_2.tcl tools/pnr_hooks.tcl,r13_cts,\
+		$(R13_ORFS) do-5_1_grt)
+
+r13-route: r13-grt
+	$(call stage,r13_route,true,r13_grt,\
+		$(R13_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+r13-final: r13-route
+	$(call stage,r13_final,cat flow/final.tcl,r13_route,\
+		$(R13_ORFS) do-final do-gds)
+
 # Pin places of the routed release 1.0 layout, which release 1.2 keeps
 pin-places: final
 	python3 scripts/pin_places.py --def $(RESULTS)/6_final.def --out flow/pin_places.tcl
@@ -439,7 +483,7 @@ timing:
 HOLD_OUT ?= $(FLOW_BUILD)
 hold-buffers:
 	CORNER_LIBS="$(call orfs_value,FAST_LIB_FILES)" STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
-	STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc taskset -c $(CPUS) $(PNR_CMD) scripts/hold_buffers.tcl > $(HOLD_OUT)/hold_buffers_$(STAGE).txt 2>&1; \
+	STAGE_SDC=$(ROP_HOME)/$(SETUP_SDC) taskset -c $(CPUS) $(PNR_CMD) scripts/hold_buffers.tcl > $(HOLD_OUT)/hold_buffers_$(STAGE).txt 2>&1; \
 	status=$$?; sed -n '/^hold buffers/,$$p' $(HOLD_OUT)/hold_buffers_$(STAGE).txt; exit $$status
 
 # Hold of a saved stage with its hold buffers taken out, at FF, and setup at SS: make hold-causes STAGE=6_final
@@ -451,6 +495,16 @@ hold-causes:
 			{ tail -5 $(HOLD_OUT)/hold_causes_$(STAGE)_$$corner.txt; exit 1; }; \
 		grep "^hold causes: done" $(HOLD_OUT)/hold_causes_$(STAGE)_$$corner.txt; \
 	done
+
+# Setup endpoints under CLASS_LIMIT ps at SS by path class, with each class's worst path split into cell, wire and
+# clock skew: make setup-classes STAGE=5_1_grt RESULTS=$(R13_RESULTS) HOLD_OUT=$(R13_BUILD) SETUP_SDC=$(R13_SDC)
+CLASS_LIMIT ?= 10
+SETUP_SDC ?= constraints/rop_func.sdc
+setup-classes:
+	CORNER_LIBS="$(call orfs_value,SLOW_LIB_FILES)" STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
+	STAGE_SDC=$(ROP_HOME)/$(SETUP_SDC) CLASS_LIMIT=$(CLASS_LIMIT) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 taskset -c $(CPUS) $(PNR_CMD) scripts/setup_classes.tcl \
+		> $(HOLD_OUT)/setup_classes_$(STAGE).txt 2>&1; \
+	status=$$?; sed -n '/^setup classes: .* ends under/,$$p' $(HOLD_OUT)/setup_classes_$(STAGE).txt; exit $$status
 
 # Standard-cell power by class and Vt of each power run: make power-classes POWER_RUNS=$(ECO_POWER_OUT)
 POWER_RUNS ?= $(POWER_OUT)
