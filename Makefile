@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -87,6 +87,8 @@ VIEW_SOURCES := constraints/rop_func.sdc constraints/rop_shift.sdc flow/views_ab
 	scripts/check_view_corners.py scripts/plain_sdc.py scripts/scan_listing.py scripts/scan_chains.py \
 	scripts/power_report.py scripts/power_ratios.py
 VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner)))
+VIEW_SDC_func ?= constraints/rop_func.sdc
+VIEW_SDC_shift ?= constraints/rop_shift.sdc
 views: final power
 	$(call stage,views,cat $(VIEW_SOURCES) $(STAMPS)/power.key,final,\
 		rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK) && \
@@ -133,7 +135,7 @@ $(VIEWS)/rop.lef:
 
 $(VIEWS)/rop_%.lib: $(VIEWS)/rop.v $(VIEWS)/rop.spef
 	@echo "views: timing model at $(call view_corner,$*)"
-	@VIEW_SDC=constraints/rop_func.sdc VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@ VIEW_LIBRARY=rop_$* \
+	@VIEW_SDC=$(VIEW_SDC_func) VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@ VIEW_LIBRARY=rop_$* \
 		VIEW_CORNER_NAME=$(call view_corner,$*) $(call view_timer,$*) flow/views_model.tcl $(call view_log,$(VIEW_WORK)/model_$*.log)
 	@grep "^model:" $(VIEW_WORK)/model_$*.log
 
@@ -146,11 +148,11 @@ $(VIEWS)/rop_power.txt:
 # Stand-alone constraints of each mode and corner, from the latency that the mode's own constraints find
 $(VIEW_WORK)/%.latency: $(VIEWS)/rop.v $(VIEWS)/rop.spef
 	@echo "views: clock latency of the $(firstword $(subst _, ,$*)) mode at $(call view_corner,$(lastword $(subst _, ,$*)))"
-	@VIEW_SDC=constraints/rop_$(firstword $(subst _, ,$*)).sdc VIEW_LATENCY=$@ \
+	@VIEW_SDC=$(VIEW_SDC_$(firstword $(subst _, ,$*))) VIEW_LATENCY=$@ \
 		$(call view_timer,$(lastword $(subst _, ,$*))) flow/views_latency.tcl $(call view_log,$(VIEW_WORK)/latency_$*.log)
 
 $(VIEWS)/rop_%.sdc: $(VIEW_WORK)/%.latency
-	python3 scripts/plain_sdc.py --sdc constraints/rop_$(firstword $(subst _, ,$*)).sdc --latency $< \
+	python3 scripts/plain_sdc.py --sdc $(VIEW_SDC_$(firstword $(subst _, ,$*))) --latency $< \
 		--corner $(call view_corner,$(lastword $(subst _, ,$*))) --out $@
 
 # Read each back on the routed netlist, with no warning allowed
@@ -362,7 +364,7 @@ r13-place: r13-floorplan
 		$(R13_ORFS) do-place)
 
 r13-cts: r13-place
-	$(call stage,r13_cts,$(call r13_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_2.tcl flow/sram_clocks.tcl \
+	$(call stage,r13_cts,$(call r13_section,Clock tree); cat flow/pre_cts.tcl flow/post_cts_1_3.tcl flow/sram_clocks.tcl \
 		flow/sram_schedule.tcl flow/vt_swap.tcl flow/scan_restitch.tcl tools/pnr_hooks.tcl,r13_place,\
 		$(R13_ORFS) do-cts)
 
@@ -377,6 +379,75 @@ r13-route: r13-grt
 r13-final: r13-route
 	$(call stage,r13_final,cat flow/final.tcl,r13_route,\
 		$(R13_ORFS) do-final do-gds)
+
+# Standard-cell power of the 1.3 layout at idle, partial and full load, from the patched bench's activity
+R13_POWER_OUT := $(R13_BUILD)/power
+R13_POWER_INPUTS := signoff/rop_1200.toml signoff/rop_1200.limits.toml signoff/power_*.toml eco/design.json $(R13_SDC) \
+	memory/*.sv $(ECO_SRC)/tb/rop_tb.sv $(ECO_SRC)/tests/cases/idle/* $(ECO_SRC)/tests/cases/partial/* \
+	$(ECO_SRC)/tests/cases/workload/* scripts/power_runs.sh
+r13-power: r13-final eco-sources
+	$(call stage,r13_power,cat $(R13_POWER_INPUTS) $(R13_RTL_FILES); signoff --version,r13_final,\
+		scripts/power_runs.sh --config signoff/rop_1200.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(R13_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(R13_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(R13_POWER_OUT)/partial_$${corner}/report.json --full $(R13_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the 1.3 layout, made by the rules of the 1.0 views with the speed grade's constraints
+R13_VIEWS := $(R13_BUILD)/views
+r13-views: r13-final r13-power
+	$(call stage,r13_views,cat $(VIEW_SOURCES) $(R13_SDC) $(STAMPS)/r13_power.key,r13_final,\
+		rm -rf $(R13_VIEWS) $(R13_BUILD)/view_work && mkdir -p $(R13_VIEWS) $(R13_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(R13_RESULTS) VIEWS=$(R13_VIEWS) VIEW_SDC_func=$(R13_SDC) \
+			VIEW_WORK=$(R13_BUILD)/view_work POWER_OUT=$(R13_POWER_OUT) && ls -l $(R13_VIEWS))
+
+# Copy the 1.3 views that the repository keeps
+keep-r13-views:
+	mkdir -p views/r13
+	cp $(R13_VIEWS)/rop.lef $(R13_VIEWS)/rop_ss.lib $(R13_VIEWS)/rop_ff.lib views/r13/
+
+# Own checks of the 1.3 layout: its pins and arcs against release 1.2, clock gating and Vt mix of its DEF, the
+# four-state run and the read-to-write monitor on the patched sources, the floorplan check of its database, whose
+# starting utilization of 0.54 +- 0.01 lies inside the speed grade's 0.56, the scan flush of its netlist, and its
+# hold buffers and standard-cell power against the goals of runs/speed_grade_paths.rst
+r13-checks: r13-final r13-power r13-views eco-sources
+	python3 scripts/compare_views.py --old views/r12 --new $(R13_VIEWS) --threshold 5
+	python3 scripts/check_clock_gating.py $(R13_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(R13_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(R13_RTL_FILES)
+	BENCH_WORK=$(R13_BUILD)/bench $(BENCH_CMD) --design eco/design.json --bench-root $(ECO_SRC) --latency workload
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(R13_RESULTS)/6_final.odb FLOORPLAN_SYNTH=$(R13_BUILD)/synth/results.txt
+	$(SCAN_FLUSH_CMD) --netlist $(R13_RESULTS)/6_final.v --listing $(R13_RESULTS)/scan_chains.txt --work $(R13_BUILD)/scan
+	$(MAKE) --no-print-directory hold-buffers STAGE=6_final RESULTS=$(R13_RESULTS) HOLD_OUT=$(R13_BUILD) SETUP_SDC=$(R13_SDC)
+	python3 scripts/check_recovery.py --hold-report $(R13_BUILD)/hold_buffers_6_final.txt --power-runs $(R13_POWER_OUT) \
+		$(foreach goal,$(R13_GOALS),--max "$(subst _, ,$(goal))")
+
+# Goals of release 1.3 beside those of signoff/rop_1200.toml, from runs/speed_grade_paths.rst
+R13_GOALS := total=2800
+
+# Whole sign-off of the 1.3 layout and its own checks: make r13-signoff SIGNOFF_ARGS=--release for a release
+r13-signoff: r13-final r13-views r13-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_1200.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r13-checks || status=1; \
+	$(MAKE) --no-print-directory r13-power || status=1; \
+	echo "r13-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Release 1.3 from a clean clone: rebuild the 1.0, 1.1 and 1.2 layouts and compare their DEFs with the recorded
+# hashes, then build and judge the 1.3 layout with the release bars
+release-1-3:
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco r12-final || status=1; \
+	sha256sum -c runs/def_hashes.sha256 || status=1; \
+	$(MAKE) --no-print-directory r13-signoff SIGNOFF_ARGS=--release || status=1; \
+	echo "release-1-3: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Small layout picture for the README, from the layout of release 1.3
+r13-picture: r13-final
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(R13_BUILD) RESULTS=$(R13_RESULTS)
+	convert $(R13_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 # Pin places of the routed release 1.0 layout, which release 1.2 keeps
 pin-places: final
@@ -521,7 +592,7 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1 and the layout of release 1.2: make signoff SIGNOFF_ARGS=--release for a release
+# ECO of release 1.1 and the layouts of releases 1.2 and 1.3: make signoff SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
 	status=0; start=$$(date +%s); \
@@ -534,7 +605,8 @@ signoff: final views check-floorplan
 	echo "signoff: release 1.0 sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
-	echo "signoff: the three releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory r13-signoff || status=1; \
+	echo "signoff: the four releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

@@ -40,10 +40,14 @@ proc read_hold {pin} {
 # Each SRAM clock pin hangs on its own buffer, clkbuf_sram_N, at the depth of its nearest register leaf. An input
 # of the SRAM misses hold by the SRAM's hold time, so the buffer is moved up the tree, one buffer at a time, to
 # clock the SRAM earlier at FF by up to what its worst input needs to reach the hold margin. Each step must leave
-# every input of that clock pin at least 20 ps of setup slack at SS, which bounds the earliness at FF by the least
-# setup slack less 20 ps over the tree's SS to FF delay ratio. The read paths from the pin gain setup from an
-# earlier clock and lose hold, so each step must also leave them the hold margin.
+# every input of that clock pin at least 20 ps of setup slack at SS (SRAM_SCHEDULE_SETUP_FLOOR where set), which
+# bounds the earliness at FF by the least setup slack less that floor over the tree's SS to FF delay ratio. The
+# read paths from the pin gain setup from an earlier clock and lose hold, so each step must also leave them the
+# hold margin.
 set setup_floor 20
+if {[info exists ::env(SRAM_SCHEDULE_SETUP_FLOOR)]} {
+  set setup_floor $::env(SRAM_SCHEDULE_SETUP_FLOOR)
+}
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 puts [format "%-34s %8s %8s %8s %8s %8s %6s" "SRAM clock pin" "hold" "need" "setup" "earlier" "setup" "levels"]
 foreach buffer [$block getInsts] {
