@@ -355,7 +355,7 @@ r13-synth: eco-sources
 		grep -E "$(SYNTH_LOG_LINES)" $(R13_BUILD)/synth/synth.log; exit $$status)
 
 r13-floorplan: r13-synth
-	$(call stage,r13_floorplan,$(config_head); $(call r13_section,Netlist and constraints); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl $(R13_SDC),r13_synth,\
+	$(call stage,r13_floorplan,$(config_head); $(call r13_section,Netlist and constraints); $(call r13_section,Floorplan); cat flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl $(R13_SDC),r13_synth,\
 		mkdir -p $(R13_RESULTS) && cp $(R13_BUILD)/synth/rop.v $(R13_RESULTS)/1_2_yosys.v && \
 		cp $(R13_SDC) $(R13_RESULTS)/1_2_yosys.sdc && $(R13_ORFS) do-1_synth do-floorplan)
 

@@ -5,6 +5,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_1_2.mk
 # Netlist and constraints
 export SDC_FILE = $(ROP_HOME)/constraints/rop_func_1200.sdc
 
+# Floorplan
+# M5 straps over the header buffer at half the other SRAMs' pitch and 2.6 times their width, which took the
+# drop of its own current alone from 17.9 to 11.1 mV in a grid-only analysis (runs/speed_grade_layout.rst)
+export HEADER_STRAP_PITCH = 1.35
+export HEADER_STRAP_WIDTH = 0.312
+
 # Clock tree
 # The schedule runs after setup repair (post_cts_1_3.tcl). The setup floors of the schedule and the Vt swap, and
 # the setup slack that hold repair keeps, are the 10 ps setup goal plus the 3.3 ps that release 1.2 lost from its

@@ -24,6 +24,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Join the header buffer's supply pins to wider, closer M5 straps where a speed grade asks for them
+# Its two clocks draw about twice a bank's current through a macro an eighth of a bank's width, so its own
+# straps and vias set the block's worst drop at 1.2 GHz (runs/speed_grade_layout.rst).
+if {[info exists ::env(HEADER_STRAP_PITCH)]} {
+  define_pdn_grid -name header -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1 1 1 1}
+  add_pdn_stripe -grid header -layer M5 -width $::env(HEADER_STRAP_WIDTH) -spacing 0.072 \
+    -pitch $::env(HEADER_STRAP_PITCH) -offset 0.5
+  add_pdn_connect -grid header -layers {M4 M5}
+  add_pdn_connect -grid header -layers {M5 M6}
+}
+
 # Join the SRAMs' M4 supply pins to M5 straps over each macro
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
