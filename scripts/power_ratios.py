@@ -25,7 +25,8 @@ SUM_TOLERANCE = 0.01
 FIGURE_GROUPS = {"Sequential": "sequential_power_mw", "Combinational": "combinational_power_mw",
                  "Clock": "clock_power_mw", "Macro": "macro_power_mw", "Pad": "pad_power_mw"}
 FIGURE_PARTS = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
-TOTAL_TEXT = re.compile(r"on the run (\S+), mode (\S+), corner (\S+)$")
+# A run's name holds its plusargs, such as "test=idle +period_ns=0.833"
+TOTAL_TEXT = re.compile(r"on the run (\S.*?), mode (\S+), corner (\S+)$")
 WINDOW_TEXT = re.compile(rf"^activity is counted from ({NUMBER}) to ({NUMBER}) ns")
 
 
