@@ -35,7 +35,8 @@ def main():
             except (power_ratios.ReportError, OSError, UnicodeDecodeError) as error:
                 log(f"FAIL cannot read {path}: {error}")
                 return 1
-            if source.get("corner") != corner or source.get("run") != f"test={run}":
+            # The run's name may carry plusargs after the test, such as a speed grade's period
+            if source.get("corner") != corner or str(source.get("run", "")).split(" ")[0] != f"test={run}":
                 log(f"FAIL {path} measures {source.get('run')} at {source.get('corner')}, not test={run} at {corner}")
                 return 1
             figures[load, corner] = (groups, source)
