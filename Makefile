@@ -500,11 +500,12 @@ function:
 	signoff run signoff/rop.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/function
 
 # Function checks of the ECO configuration on the patched copy, with the patched model's tests, and the lock
-# and design checks of the 1.2 configuration, whose design and bench are those of the ECO
+# and design checks of the 1.2 and 1.3 configurations, whose design and bench are those of the ECO
 eco-function: eco-sources
 	cd $(ECO_SRC) && python3 -m pytest -q model
 	signoff run signoff/rop_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/eco_function
 	signoff run signoff/rop_1_2.toml --only lock,design --out $(ROP_HOME)/build/ci/r12_design
+	signoff run signoff/rop_1200.toml --only lock,design --out $(ROP_HOME)/build/ci/r13_design
 
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
 CI_STAGES := model-tests check-tests function eco-function ring-unit place equiv early floorplan own-checks
