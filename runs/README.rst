@@ -43,3 +43,8 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.2 sign-off", "3c4a3ed", "whole sign-off of rop_1_2, PASS, with --record; own checks PASS after de200d3", "+21.7", "0", "+4.1 (FF)", "n/a", "0", "cells 13,375 um2", "recovery_layout.rst"
    "release 1.2", "f8db310", "clean clone beside the lock copy, make release-1-2, PASS; 1.0 and 1.1 DEFs OK", "+21.7", "0", "+4.1 (FF)", "n/a", "0", "cells 13,375 um2", "release_1_2.rst"
    "CI of 1.2", "9e0b066", ".ci/run from a fresh clone, 10 of 10 stages (f8db310 stopped at stage 4)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_2.rst"
+   "rebuild before the speed grade", "610efdb", "clean clone, make eco r12-final, the 1.0, 1.1 and 1.2 DEFs OK", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "rebuild_hashes.rst"
+   "1.2 layout at 833 ps", "d4c1939", "routed 1.2 layout timed against the 833 ps constraints", "-39.6", "-10,713", "n/a", "n/a", "n/a", "n/a", "speed_grade_paths.rst"
+   "1.3 run 1", "7b3402d", "GDS, slack PASS, goals missed (hold +3.0 ps, IR 2.61%)", "+23.1", "0", "+3.0 (FF)", "n/a", "0", "cells 13,623 um2", "speed_grade_paths.rst"
+   "1.3 run 2", "610efdb", "GDS, slack PASS, hold goal missed by 0.1 ps, IR 2.62%", "+20.0", "0", "+4.9 (FF)", "n/a", "0", "cells 13,886 um2", "speed_grade_layout.rst"
+   "1.3 run 3", "8ba4f83", "GDS, slack, power and IR PASS, every goal met", "+17.5", "0", "+8.9 (FF)", "3 edges (free tracks)", "0", "cells 13,539 um2", "speed_grade_layout.rst"

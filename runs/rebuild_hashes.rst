@@ -42,3 +42,18 @@ behavior as its default.
 file with ``sha256sum -c``, so that any later change to a script that the 1.0
 flow runs shows up as a failed line there. Only the DEFs were compared. The
 GDS, netlists and SPEF of the rebuild were not.
+
+Before the speed grade
+----------------------
+
+The release 1.2 DEF hash was added to ``runs/def_hashes.sha256`` (commit
+``a03da81``) before any change for release 1.3. The speed grade then changed
+three files that the earlier releases run, each with the earlier behavior as
+its default: ``tools/synth.tcl`` reads ``SYNTH_SDC`` where it is set,
+``flow/sram_schedule.tcl`` reads ``SRAM_SCHEDULE_SETUP_FLOOR`` (default
+20 ps) and ``flow/pdn.tcl`` builds the header buffer's own grid only where
+``HEADER_STRAP_PITCH`` is set. A clean clone of ``610efdb``, which holds the
+first two, ran ``make eco r12-final CPUS=7-14 THREADS=8`` in 591 s of stages,
+and ``sha256sum -c runs/def_hashes.sha256`` gave ``OK`` for all three DEFs.
+The release 1.3 run rebuilds them again with the grid change
+(``runs/release_1_3.rst``).
