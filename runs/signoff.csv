@@ -24,6 +24,31 @@ rop,setup_slack_ns,0.024651
 rop,synth_cells,76845
 rop,timed_endpoints,73308
 rop,wire_length_um,568944
+rop_1200,bench_backpressure_blends_per_clock,2
+rop_1200,bench_blends_per_clock,2
+rop_1200,bench_cycles,4625
+rop_1200,bench_draw_switch_clocks,2
+rop_1200,bench_draw_switch_worst_clocks,2
+rop_1200,bench_fill_stream_blends_per_clock,2
+rop_1200,bench_fill_wait_worst_clocks,2
+rop_1200,bench_one_bank_blends_per_clock,2
+rop_1200,bench_partial_blends_per_clock,0.5
+rop_1200,bench_read_to_write_worst_clocks,13
+rop_1200,bench_window_end_ns,3676.3
+rop_1200,bench_window_start_ns,1191.7
+rop_1200,cell_area_um2,13539
+rop_1200,core_area_um2,39462.3
+rop_1200,die_area_um2,41232.6
+rop_1200,excepted_endpoints,3472
+rop_1200,exceptions,14
+rop_1200,hold_slack_ns,0.008871
+rop_1200,max_delays_ns,1.721
+rop_1200,period_ns,0.833
+rop_1200,power_mw,74.8667
+rop_1200,setup_slack_ns,0.017543
+rop_1200,synth_cells,78669
+rop_1200,timed_endpoints,73308
+rop_1200,wire_length_um,563621
 rop_1_2,bench_backpressure_blends_per_clock,2
 rop_1_2,bench_blends_per_clock,2
 rop_1_2,bench_cycles,4625
