@@ -310,3 +310,56 @@ runs are named as in the specification.
        ``sha256sum -c``, and the release clone lies beside a copy of the
        locked files.
      - run records ``rebuild_hashes`` and ``release_1_2``
+   * - DR-S1
+     - The bank schedule needs the write offset odd, so that writes fall on
+       odd clocks and reads on even ones. One stage more inside the
+       issue-to-write table gives 14, where a write meets the read of a
+       later quad on one single-port bank and ``one_bank`` falls below 2.0;
+       two give 15, over the limit. The locked bench also assumes the drain
+       at 17 and the last in-flight clock at 15.
+     - serious
+     - The table stays: reads at issue and two clocks later, writes at t+13
+       and t+15, the drain at t+17. No class needed an RTL change at 833 ps
+       (run record ``speed_grade_paths``), so no stage was added anywhere.
+     - every bench run of the sign-off at 2.0 blends a clock, one-bank
+       included, and the read-to-write monitor at 13 clocks in
+       ``make r13-checks``
+   * - DR-S2
+     - At 833 ps the SRAM inputs have less setup to trade, so a schedule,
+       Vt floor and hold-repair bound kept at 20 and 25 ps leave the SRAM
+       hold strings of 1.2's first layout, and a schedule run before setup
+       repair is bound by inputs that repair would mend.
+     - moderate
+     - The three bounds are 14 ps, the 10 ps goal plus release 1.2's 3.3 ps
+       of routing loss, and the schedule runs after setup repair. Hold
+       buffers have a goal from the record's estimate, at most 3,000.
+     - run records ``speed_grade_paths`` and ``speed_grade_layout``,
+       ``make r13-checks`` (hold buffers)
+   * - DR-S3
+     - The chip's flat timing has read hold inside a block 4 to 6 ps worse
+       than the block alone, and the chip balances 48 slices on the
+       block's clock insertion at FF.
+     - serious
+     - ``hold_slack_ns`` at least 0.005 at FF in ``signoff/rop_1200.toml``,
+       from a hold margin set on the first 833 ps layout's loss. The
+       insertion at SS and FF is given against release 1.2 in the
+       integration notes.
+     - the sign-off's ``goals`` and ``clocks`` checks on the 1.3 layout
+   * - DR-S4
+     - The IR limit of 3% is shared with the chip, which keeps 0.45%, and
+       the block's current rises with the clock, so the block's own drop
+       can pass the limit and still take the chip's share.
+     - serious
+     - ``ir_drop_pct`` at most 2.55% as a goal of ``signoff/rop_1200.toml``.
+       The header buffer, whose own straps set the worst drop, gets wider
+       and closer M5 straps in the speed grade.
+     - the sign-off's ``ir`` and ``goals`` checks on the 1.3 layout, the
+       IR split in the integration notes
+   * - DR-S5
+     - A faster synthesis grows the netlist, and a larger start in the
+       frozen core leaves less room for repair and hold buffers.
+     - moderate
+     - ``cell_area_um2`` at most 14,180 um2; the 1.3 netlist starts at 0.544
+       of the frozen core, inside the floorplan check's 0.54 +- 0.01 and the
+       speed grade's 0.56.
+     - the sign-off's ``goals`` check, ``make r13-checks`` (floorplan check)

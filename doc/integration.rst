@@ -44,7 +44,8 @@ abstract gives every pin's exact shape.
 Clocks
 ------
 
-``clk`` runs at 888 ps, and ``ring_clk`` at 4 ns, asynchronous to it. In scan
+``clk`` runs at 888 ps (833 ps in the release 1.3 speed grade, below), and
+``ring_clk`` at 4 ns, asynchronous to it. In scan
 shift both clocks run at 10 ns with ``scan_en`` high. Each clock has its own
 tree from its pin. Balance your clock to the block's pin with these insertion
 delays, the mean arrival at the block's registers from its clock pin:
@@ -193,6 +194,21 @@ the chip, so the chip's grid and bumps may add at most 0.45% up to the
 block's feed points. If you feed the block at fewer points, its own drop
 rises and the figure must be taken again.
 
+At 1.2 GHz (release 1.3) the block's current rises with the clock, and the
+split stays the same: the block's own drop is held to 2.55% by a goal of its
+sign-off, so that the chip keeps 0.45% at the faster clock too. The 1.3
+layout reads 2.24% (15.7 mV) at the same feed points, at the header buffer,
+whose straps are denser than in the earlier releases; no other node reads
+more than 1.63% (11.4 mV).
+
+=================== ============ ============ ==================================
+Release             Clock        Block drop   Left to the chip within 3%
+=================== ============ ============ ==================================
+1.0                 888 ps       2.55%        0.45%
+1.2                 888 ps       2.31%        0.45% (the block is held to 2.55%)
+1.3                 833 ps       2.24%        0.45% (the block is held to 2.55%)
+=================== ============ ============ ==================================
+
 Scan
 ----
 
@@ -332,3 +348,66 @@ models with the release 1.2 GDS and netlist. The full list comes from
 
 The power figures come from ``make r12-power`` on the 1.2 layout with the
 patched bench (``runs/recovery_layout.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of the release 1.1 function, laid out
+anew at 833 ps (``doc/spec.rst``, speed grade). ``make r13-views`` writes its
+views into ``build/r13/views`` by the rules above, with the speed grade's
+constraints, and the LEF abstract and both timing models are kept in
+``views/r13``. The outline, keep-out, macro places and orientations, bumps,
+power grid and the eight scan chains by clock domain are those of release
+1.2, except for the header buffer's denser M5 straps, and every signal pin stands where release 1.0 placed it. Run
+``clk`` at 833 ps. For the chip, this changes against release 1.2:
+
+=============================== ==============================================
+Item                            Release 1.3 against release 1.2
+=============================== ==============================================
+Clock period, ``clk``           833 ps at SS (888 ps); ``ring_clk`` and the
+                                shift mode unchanged
+Ports, pin shapes, pin order,   unchanged: the same 1,145 pins with the same
+outline                         layers and shapes (``scripts/compare_views.py``)
+Port budgets                    the same outside budgets in ps (470 ps quad,
+                                330 ps fill and drain), so 55 ps less inside;
+                                ``rst_n`` 416 ps and the core scan ends 333 ps,
+                                half and 40% of the period
+Timing models                   the same 4,564 tables, almost all moved,
+                                since every path inside is new (below)
+Clock insertion, ``clk``        307 ps at SS (322 ps, -4.5%), 224 ps at TT
+                                (235 ps), 177 ps at FF (186 ps, -4.8%), skew
+                                at the registers 42.2 ps (30.6 ps)
+Clock insertion, ``ring_clk``   224 ps at SS (208 ps, +7.6%), 161 ps at TT
+                                (148 ps), 126 ps at FF (116 ps, +8.8%)
+Port registers                  within 12.7 ps of the mean arrival (16.7 ps)
+Scan chains                     eight chains of the same lengths, in the new
+                                layout's order (``build/r13/views``)
+Read issue to write             13 clocks, as in releases 1.0 to 1.2
+Standard-cell power, full load  38.55 mW at SS (35.69 mW), 47.76 mW at TT
+                                (44.38 mW), at 6.6% more clock
+Standard-cell power, idle       2.31 mW at SS (2.31 mW), of which leakage
+                                0.65 mW (0.55 mW)
+Static IR drop                  2.24% (2.31%), under the block's 2.55% share
+=============================== ==============================================
+
+The insertion of ``clk`` moved by less than 5%, so a chip balanced for
+release 1.2 stays within the tree's own skew. ``ring_clk`` arrives 16 ps
+later at SS and 10 ps later at FF, because its small tree along the south
+edge was built anew for the new placement of the ring node. The ring's
+hops between slices are timed on ``ring_clk`` with 1.6 ns of budget on each
+side, so a chip that mixes 1.2 and 1.3 slices on one ring must balance
+``ring_clk`` to each slice's own insertion.
+
+The timing models move because the logic behind the ports was synthesized
+against 833 ps and repaired anew. At SS, at the tables' first entry (fastest
+slew, least load), the clock-to-output of ``drain_data`` moved by -161 to
++55 ps, and the setup of ``quad_color`` by -85 to +103 ps and of
+``fill_data`` by -55 to +119 ps; at FF the same arcs moved by about half as
+much. Every port meets the specification's budget against the mean arrival
+at 833 ps, which is what the sign-off judges. Time the block by its models
+only with the release 1.3 GDS and netlist. The full list comes from
+``python3 scripts/compare_views.py --old views/r12 --new views/r13``.
+
+The power figures come from ``make r13-power`` and the clock and IR figures
+from the whole sign-off of ``signoff/rop_1200.toml`` on the 1.3 layout
+(``runs/speed_grade_layout.rst``, ``runs/release_1_3.rst``).

@@ -13,11 +13,15 @@ Clocks and resets
 ========== ========= =================================================
 Port       Clock     Use
 ========== ========= =================================================
-clk        core      888 ps (1.126 GHz) in the functional mode
+clk        core      888 ps (1.126 GHz) in the functional mode, 833 ps
+                     (1.2 GHz) in the release 1.3 speed grade
 ring_clk   ring      4 ns (250 MHz), asynchronous to ``clk``
 rst_n      clk       core reset, active low, synchronous to ``clk``
 ring_rst_n ring_clk  ring reset, active low, synchronous to ``ring_clk``
 ========== ========= =================================================
+
+The speed grade changes no behavior at the ports in clocks: every latency,
+hazard rule and throughput figure on this page holds at both periods.
 
 Both resets must be held low for at least four cycles of their own clock.
 At power-up you must assert both. Each reset can also be asserted alone, with

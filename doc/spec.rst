@@ -7,7 +7,9 @@ each pixel against the destination color held in a four-bank color cache,
 writes the result back to the cache and sends the blended line to the
 neighboring L2 slice. The chip carries 48 slices. The block is one flat
 level, ``rop``, on ASAP7, clocked at 888 ps (1.126 GHz, above the required
-1.125 GHz). It holds about 50,000 standard cells and seven SRAM macros.
+1.125 GHz). It holds about 50,000 standard cells and seven SRAM macros. A
+faster speed grade, release 1.3, runs the same function at 833 ps (1.2 GHz)
+behind the same pins and outline (speed grade, below).
 
 What you can see at the ports and registers, including the formats and the
 blend arithmetic, is defined in the interface document (``interface.rst``).
@@ -440,6 +442,7 @@ Clocks and modes
 Mode  scan_en   clk      ring_clk   Use
 ===== ========= ======== ========== ===========================
 func  0         888 ps   4 ns       functional
+func  0         833 ps   4 ns       functional, 1.2 GHz speed grade
 shift 1         10 ns    10 ns      scan shift
 ===== ========= ======== ========== ===========================
 
@@ -521,6 +524,10 @@ enable whose clock the schedule had moved (run record ``recovery_layout``).
 Only ends under the margin are padded, and the repair may not take a path
 under 20 ps of setup slack, the release's setup goal.
 
+The 1.2 GHz speed grade keeps the scheme with its own bounds: the schedule
+runs after setup repair with a 14 ps setup bound, the repair margin is 11 ps,
+and the repair keeps 14 ps of setup (speed grade, below).
+
 Threshold voltage
 -----------------
 
@@ -533,6 +540,55 @@ SS with OCV and the 27 ps uncertainty, just above the 24.7 ps of release
 are never swapped. The setup repair at global route may size cells but not
 lower their Vt, so that it cannot undo the swap. SLVT stays well under the
 specification's 32% of cells.
+
+Speed grade
+-----------
+
+Release 1.3 closes the release 1.1 function at 833 ps at SS, with the same
+uncertainty, derates, port budgets and outline, in
+``constraints/rop_func_1200.sdc`` and the flow variant of
+``flow/config_1_3.mk``. The external port delays stay in ps, because the
+chip's wires to the export crossbar and the L2 slice do not get shorter, so
+every path class loses the 55 ps inside the block:
+
+==================================== ============ ============ ====================================
+Path class                           888 ps       833 ps       Budget
+==================================== ============ ============ ====================================
+register to register, logic and wire 714 ps       659 ps       period - 27 - 33 setup - 114 clk-to-Q
+SRAM read data into a register       588 ps       533 ps       period - 27 - 33 setup - 240 SRAM
+register into an SRAM input          697 ps       642 ps       period - 27 - 50 SRAM setup - 114
+``quad_*`` inputs, inside            391 ps       336 ps       period - 470 - 27
+``fill_*``, ``drain_*``, inside      531 ps       476 ps       period - 330 - 27
+``ring_*``                           2.373 ns     2.373 ns     ring clock unchanged
+==================================== ============ ============ ====================================
+
+Setup and clock-to-output are those of SDFHx1 at SS, and the SRAM figures
+carry the 10% derate of their typical views. Clock skew and the 5% derates on
+the two clock branches below their common point come off each budget. The
+SRAM budgets move with the clock schedule, which clocks an SRAM up to about
+90 ps earlier at SS, giving that time to its read paths and taking it from
+its inputs.
+
+The blend lanes' channel datapath is the deepest class, 17 to 24 cells from
+operand to result register. On the release 1.2 netlist 987 ends missed 833
+ps by up to 39.6 ps, 97% of them in those stages (``runs/speed_grade_paths.rst``).
+Synthesis against the 833 ps constraints maps them faster, at 1.8% more
+cells, and the flow's repair closes the rest, so the pipeline, the
+issue-to-write table, the hazard window and the latency in clocks are those
+of release 1.1. The layout differs from release 1.2 in five settings:
+
+- synthesis reads ``constraints/rop_func_1200.sdc`` (``SYNTH_SDC``)
+- the SRAM clock schedule runs after setup repair at the tree, so that
+  inputs that miss setup before repair do not hold their SRAM's clock back
+- the schedule's setup bound, the Vt swap's floor and the setup slack that
+  hold repair keeps are 14 ps: the 10 ps setup goal plus the 3.3 ps that
+  release 1.2 lost from its 25 ps floor to the routed sign-off
+- the hold repair margin is 11 ps: the 5 ps hold goal plus the 5.0 ps lost
+  from the flow's estimate to the sign-off at FF in the first 833 ps layout,
+  and 1 ps for the spread of that loss
+- the header buffer has its own M5 straps, 0.312 um wide at a 1.35 um pitch,
+  because its two clocks draw 6.6 mW at 1.2 GHz through a macro 8.36 um wide,
+  and its own straps set the block's worst static drop
 
 Power plan
 ----------
