@@ -810,6 +810,13 @@ the release's goals (``scripts/check_recovery.py``), and its pins and timing
 arcs against release 1.1 (``scripts/compare_views.py``). The read-to-write
 monitor runs on the patched sources there.
 
+Release 1.3 runs the same bench at 833 ps: the sign-off's runs keep the
+design's clock, since behavior in clocks does not depend on the period, and
+the power runs pass the bench the speed grade's period (``+period_ns``),
+which the power check holds to the constraints' within 1%. Its own checks
+are those of release 1.2, with pins and arcs compared against release 1.2
+and the hold buffers against the goal of ``runs/speed_grade_paths.rst``.
+
 The order of quads, fills, write-backs and state switches on one line is
 model-checked in Murphi (``make model``), in two models at the smallest
 size at which requests collide. One covers the messages, with any message
