@@ -48,3 +48,6 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.3 run 1", "7b3402d", "GDS, slack PASS, goals missed (hold +3.0 ps, IR 2.61%)", "+23.1", "0", "+3.0 (FF)", "n/a", "0", "cells 13,623 um2", "speed_grade_paths.rst"
    "1.3 run 2", "610efdb", "GDS, slack PASS, hold goal missed by 0.1 ps, IR 2.62%", "+20.0", "0", "+4.9 (FF)", "n/a", "0", "cells 13,886 um2", "speed_grade_layout.rst"
    "1.3 run 3", "8ba4f83", "GDS, slack, power and IR PASS, every goal met", "+17.5", "0", "+8.9 (FF)", "3 edges (free tracks)", "0", "cells 13,539 um2", "speed_grade_layout.rst"
+   "1.3 sign-off", "8ba4f83", "whole sign-off of rop_1200 on run 3, PASS, goals 10 of 10, with --record (figures in a4b3bd1); make r13-checks PASS", "+17.5", "0", "+8.9 (FF)", "n/a", "0", "cells 13,539 um2", "speed_grade_layout.rst"
+   "CI of 1.3", "e9e8b54", ".ci/run from a fresh clone, 10 of 10 stages in 994 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_3.rst"
+   "release 1.3", "a4b3bd1", "clean clone beside the lock copy, make release-1-3, PASS; 1.0, 1.1 and 1.2 DEFs OK", "+17.5", "0", "+8.9 (FF)", "n/a", "0", "cells 13,539 um2", "release_1_3.rst"

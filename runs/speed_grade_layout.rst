@@ -127,3 +127,30 @@ less the SRAMs' 8,964.2 um2. Runs 2 and 3 differ in the grid alone, and
 their hold buffers at the ports differ by 287 and their area by 347 um2,
 which is the spread that a new placement brings, not the grid's doing. The
 power figures rest on the SRAMs' typical-only views and are estimates.
+
+Whole sign-off
+--------------
+
+The whole sign-off of ``signoff/rop_1200.toml`` with ``--record`` on run 3,
+in the working tree with the 1.3 views kept in ``views/r13``, passed in
+3,235 s; its figures went into ``runs/signoff.csv`` (commit ``a4b3bd1``):
+
+.. code-block:: text
+
+    PASS  clocks       16 of 16 items passed, 3232 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rop_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The views stage first failed twice on the own power scripts, which read a
+power run's name as the test alone and refused ``test=idle
++period_ns=0.833`` (``scripts/power_ratios.py``, then
+``scripts/power_report.py``); both now take the test from the name's first
+word (commits ``a66074a`` and ``2f64044``), and the 53 cases of
+``tests/run_check_tests.sh`` still give their expected verdicts. ``make
+r13-checks`` then passed: pins equal to release 1.2, clock gating 98.9%,
+SLVT 3.2%, the four-state run, the read-to-write monitor at 13 clocks, the
+floorplan check, the scan flush of all eight chains and 2,033 hold buffers
+against the goal of 2,800. A partial sign-off of the other checks on run 3,
+started before the views, was stopped once drc had passed, since the whole
+run repeats every check.
