@@ -51,3 +51,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.3 sign-off", "8ba4f83", "whole sign-off of rop_1200 on run 3, PASS, goals 10 of 10, with --record (figures in a4b3bd1); make r13-checks PASS", "+17.5", "0", "+8.9 (FF)", "n/a", "0", "cells 13,539 um2", "speed_grade_layout.rst"
    "CI of 1.3", "e9e8b54", ".ci/run from a fresh clone, 10 of 10 stages in 994 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_3.rst"
    "release 1.3", "a4b3bd1", "clean clone beside the lock copy, make release-1-3, PASS; 1.0, 1.1 and 1.2 DEFs OK", "+17.5", "0", "+8.9 (FF)", "n/a", "0", "cells 13,539 um2", "release_1_3.rst"
+   "CI after release 1.3", "1095646", ".ci/run from a fresh clone, empty home, 10 of 10 stages in 938 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_3.rst"

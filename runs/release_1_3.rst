@@ -143,6 +143,9 @@ CI
 empty home folder, in 994 s (16 min 34 s) on cores 8 to 14 beside the whole
 sign-off of the working tree. The commits after ``e9e8b54`` and up to the
 judged ``a4b3bd1`` add the sign-off's recorded figures and documents only.
+After the release, ``.ci/run`` passed all 10 stages again from a fresh clone
+of ``1095646`` (tag ``v1.3``) with an empty home folder, in 938 s (15 min
+38 s) on the default eight cores with nothing else running.
 
 Not run
 -------

@@ -49,7 +49,10 @@ Header buffer straps (M5)                 Drop of its own current
 Run 2: schedule after repair, 14 ps floors, 11 ps hold margin
 --------------------------------------------------------------
 
-Commit ``610efdb``, the fixes committed with the goals. With the schedule
+Commit ``610efdb``, the fixes committed with the goals. A first start of
+this run was stopped during its floorplan stage, since it would have
+overwritten run 1's DEF while run 1's power and IR check still read it; the
+run was started again once that check had ended. With the schedule
 after setup repair, every SRAM clock moved: banks 2 and 3 and
 ``u_source1_buffer`` two buffers up the tree, the others one or two, and the
 SRAM input hold buffers fell from 1,047 to 346. The Vt swap at a 14 ps floor
