@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -588,6 +588,56 @@ ci-wide-place: wide-place
 	grep -q "^FAIL: .* pins off their edge" $(WIDE_BUILD)/tall_as_wide.txt || \
 		{ echo "ci-wide-place: FAIL the wide floorplan check failed on the tall layout for another reason"; exit 1; }; \
 	echo "ci-wide-place: the wide floorplan check fails on the tall layout, as it must"
+
+# Release 1.5: minimum and maximum return the other input when one is NaN, made as a metal-only ECO on the routed
+# release 1.4 database from its spare cells. The sources are the release 1.1 copy with the patches of eco_minmax/
+# applied after those of eco/, in a copy of their own, with the testbench cases made again from the patched model.
+WIDE_ECO_BUILD := $(ROP_HOME)/build/wide_eco
+WIDE_ECO_SRC := build/wide_eco/src
+WIDE_ECO_PATCHES := $(sort $(wildcard eco_minmax/*.patch))
+WIDE_ECO_RTL_FILES := $(addprefix $(ROP_HOME)/,$(shell python3 -c "import json; print(' '.join(json.load(open('eco_minmax/design.json'))['files']))"))
+wide-eco-sources:
+	$(call stage,wide_eco_sources,cat $(ECO_PATCHES) $(WIDE_ECO_PATCHES) $$(find rtl tb model tests -type f | sort),,\
+		rm -rf $(WIDE_ECO_SRC) && mkdir -p $(WIDE_ECO_SRC) && cp -r rtl tb model tests $(WIDE_ECO_SRC)/ && \
+		rm -rf $(WIDE_ECO_SRC)/tests/cases/check_inputs $(WIDE_ECO_SRC)/tests/cases/*.patch && \
+		for patch in $(ECO_PATCHES) $(WIDE_ECO_PATCHES); do echo "wide-eco: applying $$patch"; patch -p1 -s -d $(WIDE_ECO_SRC) < $$patch || exit 1; done && \
+		python3 $(WIDE_ECO_SRC)/tests/gen_cases.py --model $(WIDE_ECO_SRC)/model/rop_model.py --out $(WIDE_ECO_SRC)/tests/cases)
+
+# Synthesis of the patched RTL, which the ECO's equivalence checks take as reference
+wide-eco-synth: wide-eco-sources
+	$(call stage,wide_eco_synth,cat $(WIDE_ECO_RTL_FILES) eco_minmax/design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
+		mkdir -p $(WIDE_ECO_BUILD)/synth && \
+		ROP_HOME=$(ROP_HOME) SYNTH_DIR=$(WIDE_ECO_BUILD)/synth RTL_FILES="$(WIDE_ECO_RTL_FILES)" LANES=$(LANES) THREADS=$(THREADS) \
+		taskset -c $(CPUS) $(SYNTH_CMD) > $(WIDE_ECO_BUILD)/synth/synth.log 2>&1; status=$$?; \
+		grep -E "$(SYNTH_LOG_LINES)" $(WIDE_ECO_BUILD)/synth/synth.log; exit $$status)
+
+# A variable of the stock flow as the wide configuration sets it
+wide_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROP_HOME)/flow/config_wide.mk print-$(1) | sed 's/^$(1): //')
+
+# The ECO on the routed 1.4 database: the gate map from the 1.4 netlist, which must equal the plan's, the edit,
+# the route of the touched nets with every other wire held, and the stock final stage on the spliced result
+WIDE_ECO_RESULTS := $(ORFS_WORK)/results/asap7/rop/wide_eco
+WIDE_ECO_ORFS = $(call orfs_run,config_wide.mk,$(ECO_BUILD)/synth/rop.v) FLOW_VARIANT=wide_eco
+WIDE_ECO_WORK := $(WIDE_ECO_BUILD)/eco
+wide-eco: wide-final
+	$(call stage,wide_eco,cat eco_minmax/gate_map.txt scripts/eco_minmax_map.py flow/eco_minmax.tcl flow/eco_minmax_route.tcl \
+		scripts/splice_def.py flow/eco_minmax_db.tcl flow/final.tcl; echo THREADS=$(THREADS),wide_final,\
+		rm -rf $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && mkdir -p $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && \
+		python3 scripts/eco_minmax_map.py --netlist $(WIDE_RESULTS)/6_final.v --def $(WIDE_RESULTS)/6_final.def \
+			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(WIDE_ECO_WORK)/gate_map.txt --report $(WIDE_ECO_WORK)/gate_map_report.txt && \
+		diff eco_minmax/gate_map.txt $(WIDE_ECO_WORK)/gate_map.txt && \
+		CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" ECO_SDC=$(ROP_HOME)/constraints/rop_func.sdc ECO_SPEF=$(WIDE_RESULTS)/6_final.spef \
+		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_MAP=eco_minmax/gate_map.txt ECO_OUT=$(WIDE_ECO_WORK) \
+			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax.tcl > $(WIDE_ECO_WORK)/edit.log 2>&1 && grep "^eco:" $(WIDE_ECO_WORK)/edit.log && \
+		LEFS="$(call wide_value,TECH_LEF) $(call wide_value,SC_LEF) $(call wide_value,ADDITIONAL_LEFS)" ECO_OUT=$(WIDE_ECO_WORK) \
+		ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M5 THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax_route.tcl > $(WIDE_ECO_WORK)/route.log 2>&1 && grep "^eco route:" $(WIDE_ECO_WORK)/route.log && \
+		python3 scripts/splice_def.py --edited $(WIDE_ECO_WORK)/eco_edit.def --routed $(WIDE_ECO_WORK)/eco_routed.def \
+			--nets $(WIDE_ECO_WORK)/touched_nets.txt --out $(WIDE_ECO_WORK)/eco_spliced.def && \
+		LEFS="$(call wide_value,TECH_LEF) $(call wide_value,SC_LEF) $(call wide_value,ADDITIONAL_LEFS)" ECO_OUT=$(WIDE_ECO_WORK) \
+		ECO_DB=$(WIDE_ECO_RESULTS)/6_1_fill.odb $(PNR_CMD) flow/eco_minmax_db.tcl > $(WIDE_ECO_WORK)/db.log 2>&1 && \
+		cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO_RESULTS)/6_1_fill.sdc && cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO_RESULTS)/6_final.sdc && \
+		$(WIDE_ECO_ORFS) do-6_report do-gds)
 
 # Compare the DEFs of the named variants with their lines in runs/def_hashes.sha256, each of which must be there
 def_check = @for variant in $(1); do \
