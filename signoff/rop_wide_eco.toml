@@ -218,3 +218,39 @@ sources.VSS = [
   ["M9", 220.16, 52.00], ["M9", 220.16, 60.00], ["M9", 220.16, 68.00],
   ["M9", 220.16, 132.00], ["M9", 220.16, 140.00], ["M9", 220.16, 148.00],
 ]
+
+# Deliberate bugs in the release 1.5 select of minimum and maximum, each of which the bench must catch. Each is
+# applied to the patched copy under build/ by its build command.
+
+# A NaN on either input gives 0x7E00, as releases 1.1 to 1.4 did
+[[fault]]
+name = "minmax_release_1_4"
+build = "patch -s -p1 -d build/wide_eco/src < tests/cases/minmax_release_1_4.patch"
+fails = "bench"
+
+# A NaN destination gives 0x7E00 instead of the source
+[[fault]]
+name = "minmax_destination_nan"
+build = "patch -s -p1 -d build/wide_eco/src < tests/cases/minmax_destination_nan.patch"
+fails = "bench"
+
+# A NaN source is returned instead of the destination
+[[fault]]
+name = "minmax_source_nan_kept"
+build = "patch -s -p1 -d build/wide_eco/src < tests/cases/minmax_source_nan_kept.patch"
+fails = "bench"
+
+# Two NaNs returning an input is not listed: the chosen NaN still goes through the adder, which gives 0x7E00
+# for any NaN, so the ports cannot show it (all 8,372,232 NaN pairs compared equal at the channel's result).
+
+# Only quiet NaNs (mantissa MSB set) are taken as NaN
+[[fault]]
+name = "minmax_quiet_only"
+build = "patch -s -p1 -d build/wide_eco/src < tests/cases/minmax_quiet_only.patch"
+fails = "bench"
+
+# One NaN goes through the compare with minimum and maximum swapped
+[[fault]]
+name = "minmax_swapped"
+build = "patch -s -p1 -d build/wide_eco/src < tests/cases/minmax_swapped.patch"
+fails = "bench"
