@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: ci-wide-eco wide-eco-function ci-wide-eco-function wide-eco-power wide-eco-views keep-wide-eco-views wide-eco-checks wide-eco-signoff release-1-5 wide-eco-picture layouts-1-5 wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -518,8 +518,9 @@ keep-wide-views:
 
 # Spare cells of a saved stage: count, ties and spacing: make check-spares SPARE_DB=$(WIDE_RESULTS)/6_final.odb
 SPARE_DB ?= $(WIDE_RESULTS)/6_final.odb
+SPARE_MAP ?=
 check-spares:
-	PLACED_DB=$(SPARE_DB) $(PNR_CMD) scripts/check_spares.tcl
+	PLACED_DB=$(SPARE_DB) $(if $(SPARE_MAP),SPARE_MAP=$(SPARE_MAP)) $(PNR_CMD) scripts/check_spares.tcl
 
 # Own checks of the wide layout: its pins and arcs against release 1.2 on the new outline, clock gating and Vt mix
 # of its DEF, the four-state run and the read-to-write monitor on the patched sources, the floorplan check with
@@ -619,9 +620,13 @@ wide_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DE
 WIDE_ECO_RESULTS := $(ORFS_WORK)/results/asap7/rop/wide_eco
 WIDE_ECO_ORFS = $(call orfs_run,config_wide.mk,$(ECO_BUILD)/synth/rop.v) FLOW_VARIANT=wide_eco
 WIDE_ECO_WORK := $(WIDE_ECO_BUILD)/eco
+
+# Layers of the touched nets' new wiring. M1 serves pin access in the full spare groups: with M2 at the bottom,
+# six end-of-line spacing violations stayed between pins of two AO21 gates side by side.
+WIDE_ECO_LAYERS := M1 M5
 wide-eco: wide-final
 	$(call stage,wide_eco,cat eco_minmax/gate_map.txt scripts/eco_minmax_map.py flow/eco_minmax.tcl flow/eco_minmax_route.tcl \
-		scripts/splice_def.py flow/eco_minmax_db.tcl flow/final.tcl; echo THREADS=$(THREADS),wide_final,\
+		scripts/splice_def.py flow/eco_minmax_db.tcl flow/final.tcl; echo THREADS=$(THREADS) LAYERS=$(WIDE_ECO_LAYERS),wide_final,\
 		rm -rf $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && mkdir -p $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && \
 		python3 scripts/eco_minmax_map.py --netlist $(WIDE_RESULTS)/6_final.v --def $(WIDE_RESULTS)/6_final.def \
 			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(WIDE_ECO_WORK)/gate_map.txt --report $(WIDE_ECO_WORK)/gate_map_report.txt && \
@@ -630,7 +635,7 @@ wide-eco: wide-final
 		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_MAP=eco_minmax/gate_map.txt ECO_OUT=$(WIDE_ECO_WORK) \
 			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax.tcl > $(WIDE_ECO_WORK)/edit.log 2>&1 && grep "^eco:" $(WIDE_ECO_WORK)/edit.log && \
 		LEFS="$(call wide_value,TECH_LEF) $(call wide_value,SC_LEF) $(call wide_value,ADDITIONAL_LEFS)" ECO_OUT=$(WIDE_ECO_WORK) \
-		ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M5 THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		ECO_MIN_LAYER=$(word 1,$(WIDE_ECO_LAYERS)) ECO_MAX_LAYER=$(word 2,$(WIDE_ECO_LAYERS)) THREADS=$(THREADS) \
 			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax_route.tcl > $(WIDE_ECO_WORK)/route.log 2>&1 && grep "^eco route:" $(WIDE_ECO_WORK)/route.log && \
 		python3 scripts/splice_def.py --edited $(WIDE_ECO_WORK)/eco_edit.def --routed $(WIDE_ECO_WORK)/eco_routed.def \
 			--nets $(WIDE_ECO_WORK)/touched_nets.txt --out $(WIDE_ECO_WORK)/eco_spliced.def && \
@@ -638,6 +643,92 @@ wide-eco: wide-final
 		ECO_DB=$(WIDE_ECO_RESULTS)/6_1_fill.odb $(PNR_CMD) flow/eco_minmax_db.tcl > $(WIDE_ECO_WORK)/db.log 2>&1 && \
 		cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO_RESULTS)/6_1_fill.sdc && cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO_RESULTS)/6_final.sdc && \
 		$(WIDE_ECO_ORFS) do-6_report do-gds)
+
+# Standard-cell power of the ECO layout at idle, partial and full load, from the 1.5 bench's activity
+WIDE_ECO_POWER_OUT := $(WIDE_ECO_BUILD)/power
+WIDE_ECO_POWER_INPUTS := signoff/rop_wide_eco.toml signoff/rop_wide.limits.toml signoff/power_*.toml eco_minmax/design.json \
+	constraints/rop_func.sdc memory/*.sv $(WIDE_ECO_SRC)/tb/rop_tb.sv $(WIDE_ECO_SRC)/tests/cases/idle/* \
+	$(WIDE_ECO_SRC)/tests/cases/partial/* $(WIDE_ECO_SRC)/tests/cases/workload/* scripts/power_runs.sh
+wide-eco-power: wide-eco wide-eco-sources
+	$(call stage,wide_eco_power,cat $(WIDE_ECO_POWER_INPUTS) $(WIDE_ECO_RTL_FILES); signoff --version,wide_eco,\
+		scripts/power_runs.sh --config signoff/rop_wide_eco.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(WIDE_ECO_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(WIDE_ECO_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(WIDE_ECO_POWER_OUT)/partial_$${corner}/report.json --full $(WIDE_ECO_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the ECO layout, made by the rules of the 1.0 views, and the spare listing with the used spares
+WIDE_ECO_VIEWS := $(WIDE_ECO_BUILD)/views
+wide-eco-views: wide-eco wide-eco-power
+	$(call stage,wide_eco_views,cat $(VIEW_SOURCES) scripts/spare_listing.py eco_minmax/gate_map.txt $(STAMPS)/wide_eco_power.key,wide_eco,\
+		rm -rf $(WIDE_ECO_VIEWS) $(WIDE_ECO_BUILD)/view_work && mkdir -p $(WIDE_ECO_VIEWS) $(WIDE_ECO_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(WIDE_ECO_RESULTS) VIEWS=$(WIDE_ECO_VIEWS) \
+			VIEW_WORK=$(WIDE_ECO_BUILD)/view_work POWER_OUT=$(WIDE_ECO_POWER_OUT) VIEW_OUTLINE=wide && \
+		python3 scripts/spare_listing.py --def $(WIDE_ECO_RESULTS)/6_final.def --map eco_minmax/gate_map.txt \
+			--out $(WIDE_ECO_VIEWS)/rop_spares.txt && ls -l $(WIDE_ECO_VIEWS))
+
+# Copy the ECO views that the repository keeps
+keep-wide-eco-views:
+	mkdir -p views/wide_eco
+	cp $(WIDE_ECO_VIEWS)/rop.lef $(WIDE_ECO_VIEWS)/rop_ss.lib $(WIDE_ECO_VIEWS)/rop_ff.lib $(WIDE_ECO_VIEWS)/rop_spares.txt views/wide_eco/
+
+# Own checks of the ECO layout: its pins and arcs against release 1.4, the changed nets and masks against the 1.4
+# DEF and GDS, each also seen failing on a bad copy, the spare check against the gate map, also seen failing on a
+# copy with one constant on the wrong tie, and the other checks of release 1.4
+WIDE_ECO_MASKS := M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+wide-eco-checks: wide-eco wide-eco-power wide-eco-views wide-eco-sources
+	python3 scripts/compare_views.py --old views/wide --new $(WIDE_ECO_VIEWS) --threshold 5
+	python3 scripts/changed_nets.py --old $(WIDE_RESULTS)/6_final.def --new $(WIDE_ECO_RESULTS)/6_final.def \
+		--touched $(WIDE_ECO_WORK)/touched_nets.txt --out $(WIDE_ECO_BUILD)/changed_nets.txt
+	$(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO_RESULTS)/6_final.gds \
+		--allowed $(WIDE_ECO_MASKS) --out $(WIDE_ECO_BUILD)/changed_masks.txt
+	$(PYTHON_EXE) scripts/move_base_shape.py --in $(WIDE_ECO_RESULTS)/6_final.gds --out $(WIDE_ECO_BUILD)/moved_base_shape.gds
+	@if $(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO_BUILD)/moved_base_shape.gds \
+		--allowed $(WIDE_ECO_MASKS) --out $(WIDE_ECO_BUILD)/moved_base_shape.txt > $(WIDE_ECO_BUILD)/moved_base_shape.log 2>&1; then \
+		echo "wide-eco-checks: FAIL the mask check passed a copy with a base-layer shape moved"; exit 1; fi; \
+	grep "FAIL" $(WIDE_ECO_BUILD)/moved_base_shape.log | head -3; \
+	echo "wide-eco-checks: the mask check fails on the copy with a base-layer shape moved, as it must"
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO_RESULTS)/6_final.odb SPARE_MAP=eco_minmax/gate_map.txt
+	PLACED_DB=$(WIDE_ECO_RESULTS)/6_final.odb WRONG_TIE_DB=$(WIDE_ECO_BUILD)/wrong_tie.odb $(PNR_CMD) scripts/wrong_tie.tcl
+	@if $(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO_BUILD)/wrong_tie.odb SPARE_MAP=eco_minmax/gate_map.txt \
+		> $(WIDE_ECO_BUILD)/wrong_tie.txt 2>&1; then \
+		echo "wide-eco-checks: FAIL the spare check passed a constant on the wrong tie"; exit 1; fi; \
+	grep -q "^FAIL: .* used spare pins differ from the gate map" $(WIDE_ECO_BUILD)/wrong_tie.txt || \
+		{ echo "wide-eco-checks: FAIL the spare check failed on the wrong tie for another reason"; exit 1; }; \
+	echo "wide-eco-checks: the spare check fails on the copy with a constant on the wrong tie, as it must"
+	python3 scripts/check_clock_gating.py $(WIDE_ECO_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(WIDE_ECO_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(WIDE_ECO_RTL_FILES)
+	BENCH_WORK=$(WIDE_ECO_BUILD)/bench $(BENCH_CMD) --design eco_minmax/design.json --bench-root $(WIDE_ECO_SRC) --latency workload
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(WIDE_ECO_RESULTS)/6_final.odb \
+		FLOORPLAN_SYNTH=$(WIDE_ECO_BUILD)/synth/results.txt FLOORPLAN_CONFIG=flow/config_wide.mk
+	$(SCAN_FLUSH_CMD) --netlist $(WIDE_ECO_RESULTS)/6_final.v --listing $(WIDE_RESULTS)/scan_chains.txt --work $(WIDE_ECO_BUILD)/scan
+	$(MAKE) --no-print-directory hold-buffers STAGE=6_final RESULTS=$(WIDE_ECO_RESULTS) HOLD_OUT=$(WIDE_ECO_BUILD)
+	python3 scripts/check_recovery.py --hold-report $(WIDE_ECO_BUILD)/hold_buffers_6_final.txt --power-runs $(WIDE_ECO_POWER_OUT) \
+		$(foreach goal,$(WIDE_GOALS),--max "$(subst _, ,$(goal))")
+
+# Whole sign-off of the ECO layout and its own checks: make wide-eco-signoff SIGNOFF_ARGS=--release for a release
+wide-eco-signoff: wide-eco wide-eco-views wide-eco-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_wide_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory wide-eco-checks || status=1; \
+	$(MAKE) --no-print-directory wide-eco-power || status=1; \
+	echo "wide-eco-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Release 1.5 from a clean clone: rebuild the 1.0 to 1.4 layouts and compare their DEFs with the recorded hashes,
+# then run the ECO, compare its DEF with its own hash, and judge it with the release bars
+release-1-5:
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory layouts-1-5 || status=1; \
+	$(MAKE) --no-print-directory wide-eco-signoff SIGNOFF_ARGS=--release || status=1; \
+	echo "release-1-5: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Small layout picture for the README, from the ECO layout of release 1.5
+wide-eco-picture: wide-eco
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(WIDE_ECO_BUILD) RESULTS=$(WIDE_ECO_RESULTS)
+	convert $(WIDE_ECO_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 # Compare the DEFs of the named variants with their lines in runs/def_hashes.sha256, each of which must be there
 def_check = @for variant in $(1); do \
@@ -667,6 +758,12 @@ layouts-1-4:
 	$(call def_check,base eco r12 r13)
 	$(MAKE) --no-print-directory wide-final
 	$(call def_check,wide)
+
+layouts-1-5:
+	$(MAKE) --no-print-directory eco r12-final r13-final wide-final
+	$(call def_check,base eco r12 r13 wide)
+	$(MAKE) --no-print-directory wide-eco
+	$(call def_check,wide_eco)
 
 # Release 1.2 from a clean clone: rebuild the 1.0 and 1.1 layouts and compare their DEFs with the recorded
 # hashes, then build the 1.2 layout, compare its DEF with its own hash, and judge it with the release bars
@@ -724,8 +821,14 @@ eco-function: eco-sources
 	signoff run signoff/rop_1200.toml --only lock,design --out $(ROP_HOME)/build/ci/r13_design
 	signoff run signoff/rop_wide.toml --only lock,design --out $(ROP_HOME)/build/ci/wide_design
 
+# Function checks of release 1.5 on its patched copy: the patched model's tests, and the lock, design and bench
+# checks of its configuration
+wide-eco-function: wide-eco-sources
+	cd $(WIDE_ECO_SRC) && python3 -m pytest -q model
+	signoff run signoff/rop_wide_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/wide_eco_function
+
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
-CI_STAGES := model-tests check-tests function eco-function ring-unit place equiv early floorplan own-checks wide-place
+CI_STAGES := model-tests check-tests function eco-function wide-eco-function ring-unit place equiv early floorplan own-checks wide-place wide-eco
 ci:
 	@count=0; \
 	for stage in $(CI_STAGES); do \
@@ -744,6 +847,13 @@ ci-check-tests:
 ci-function: function
 
 ci-eco-function: eco-function
+
+ci-wide-eco-function: wide-eco-function
+
+# The 1.4 layout and the ECO on it, each DEF against its recorded hash, and the spare check against the gate map
+ci-wide-eco: wide-eco
+	$(call def_check,wide wide_eco)
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO_RESULTS)/6_final.odb SPARE_MAP=eco_minmax/gate_map.txt
 
 ci-ring-unit:
 	tb/unit/ring/run.sh
@@ -822,7 +932,7 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1 and the layouts of releases 1.2, 1.3 and 1.4: make signoff SIGNOFF_ARGS=--release for a release
+# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4 and the ECO of release 1.5: make signoff SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
 	status=0; start=$$(date +%s); \
@@ -837,7 +947,8 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r13-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
-	echo "signoff: the five releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory wide-eco-signoff || status=1; \
+	echo "signoff: the six releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

@@ -267,8 +267,8 @@ kept in the inputs and the result. Special values follow IEEE 754:
 - An exact zero sum is -0 only when both products are -0 (after the sign of
   the operation), and +0 otherwise. A nonzero sum that rounds to zero keeps
   its sign.
-- Minimum and maximum give 0x7E00 if either input is NaN, take -0 as
-  less than +0, and otherwise return the chosen input's bits unchanged.
+- Minimum and maximum take -0 as less than +0 and return the chosen input's
+  bits unchanged. A NaN input is passed over, as in the table below.
 - The zero factor, codes 19 to 31 and a source 1 factor that is not allowed
   (the one-minus forms included) are +0, so an infinite or NaN operand
   times such a factor gives NaN. Source alpha saturate orders -0 below +0,
@@ -278,6 +278,34 @@ kept in the inputs and the result. Special values follow IEEE 754:
 - In an R11G11B10 pack, NaN is tested before the sign, so a negative NaN
   packs as NaN, and a value halfway between the largest finite value and
   the next power of two rounds to infinity.
+
+Minimum and maximum with NaN
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5, minimum and maximum give the other input when exactly one
+input is NaN, as minNum and maxNum of IEEE 754-2008 (section 5.3.1) do for a
+quiet NaN. Here the rule holds for a NaN of either kind and either sign.
+
+=================== =================== ======================================
+src                 dst                 Minimum and maximum
+=================== =================== ======================================
+NaN                 not NaN             dst, bits unchanged (-0 and denormals
+                                        included)
+not NaN             NaN                 src, bits unchanged
+NaN                 NaN                 0x7E00
+not NaN             not NaN             the lesser or greater input, bits
+                                        unchanged
+=================== =================== ======================================
+
+Only float targets can show the first three rows: an RGBA16 float target
+with a NaN source or a stored NaN, and an R11G11B10 float target with a NaN
+source or a stored NaN field (red, green or blue, since it stores no alpha).
+A UNORM target clamps a NaN source to +0 before the operation (below) and
+never holds a NaN, so its minimum and maximum never see one. Factors are not
+applied, the saturate factor is still NaN if either of its operands is NaN,
+and with blending disabled a NaN is still replaced by 0x7E00.
+
+Releases 1.1 to 1.4 gave 0x7E00 when either input was NaN.
 
 Source clamp of UNORM targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

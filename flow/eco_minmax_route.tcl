@@ -59,11 +59,30 @@ foreach net [$block getNets] {
 puts "eco route: $held nets held as special wiring, $shapes shapes"
 
 # Route the touched nets alone, on the layers that the plan lets change
-set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
-source $::env(PLATFORM_DIR)/fastroute.tcl
+set layers $::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)
+set_global_routing_layer_adjustment $layers 0.25
+set_routing_layers -signal $layers -clock $layers
 global_route -verbose
-detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -bottom_routing_layer $::env(ECO_MIN_LAYER) \
-  -top_routing_layer $::env(ECO_MAX_LAYER) -verbose 1
+
+# Route in detail, and go on from the wires while violations are left, at most three more times
+proc violations {path} {
+  set handle [open $path]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+for {set call 1} {$call <= 4} {incr call} {
+  detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -bottom_routing_layer $::env(ECO_MIN_LAYER) \
+    -top_routing_layer $::env(ECO_MAX_LAYER) -verbose 1
+  set left [violations $::env(ECO_OUT)/route_drc.rpt]
+  puts "eco route: detailed route call $call leaves $left violations"
+  if {$left == 0} {
+    break
+  }
+}
+if {$left} {
+  eco_fail "$left violations left after the detailed route"
+}
 
 # Fail on a touched net left open
 set open 0

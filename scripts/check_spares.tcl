@@ -63,6 +63,52 @@ set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {[info exists ::env(SPARE_PITCH)] ? double($::env(SPARE_PITCH)) : 15.0}]
 set limit [expr {round(2 * $pitch * $dbu)}]
 
+# Read the ECO's gate map, if given: the spare gates that it uses, with the net of each pin
+set used {}
+set used_groups {}
+if {[info exists ::env(SPARE_MAP)]} {
+  if {[catch {open $::env(SPARE_MAP)} handle]} {
+    fail "cannot read the gate map $::env(SPARE_MAP)"
+    finish
+  }
+  foreach line [split [read $handle] \n] {
+    set words [split $line " "]
+    switch [lindex $words 0] {
+      channel {
+        lappend used_groups [lindex $words 3] [lindex $words 6]
+      }
+      gate {
+        set pins {}
+        foreach connection [lrange $words 3 end] {
+          lassign [split $connection =] pin net
+          dict set pins $pin $net
+        }
+        dict set used [lindex $words 1] $pins
+      }
+      "" - "#" - repin - redrive {}
+      default {
+        if {[string index $line 0] ne "#"} {
+          fail "cannot read gate map line: $line"
+          finish
+        }
+      }
+    }
+  }
+  close $handle
+  if {![dict size $used]} {
+    fail "no gates in the gate map $::env(SPARE_MAP)"
+    finish
+  }
+  puts "Gate map: [dict size $used] spare gates in [llength [lsort -unique $used_groups]] groups"
+}
+
+# Return the leakage level of each spare input from the spare mix: high for the listed pins, low for the rest
+set levels {}
+foreach entry $mix_text {
+  lassign $entry master_name short count high
+  dict set levels $master_name $high
+}
+
 # Sort the instances into spares by group, registers, macros and fixed cells
 set groups {}
 set registers {}
@@ -158,6 +204,7 @@ set open_inputs 0
 set bad_nets {}
 set driven_outputs 0
 set inputs 0
+set wrong_ties 0
 dict for {number insts} $groups {
   foreach inst $insts {
     set master_name [[$inst getMaster] getName]
@@ -169,6 +216,20 @@ dict for {number insts} $groups {
         }
       }
       continue
+    }
+    if {[dict exists $used [$inst getName]]} {
+      continue
+    }
+    foreach iterm [signal_iterms $inst INPUT] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      set level [expr {$pin in [dict get $levels $master_name] ? "hi" : "lo"}]
+      if {$net ne "NULL" && [$net getName] ne [format "spare_g%03d_%s" [scan $number %d] $level]} {
+        incr wrong_ties
+        if {$wrong_ties <= 5} {
+          puts "  [$inst getName]/$pin on [$net getName], not its group's tie $level net"
+        }
+      }
     }
     foreach iterm [signal_iterms $inst OUTPUT] {
       if {[$iterm getNet] ne "NULL"} {
@@ -221,10 +282,59 @@ if {$open_inputs || [dict size $bad_nets]} {
 } else {
   pass "all $inputs spare inputs on spare tie nets"
 }
-if {$driven_outputs} {
-  fail "$driven_outputs spare outputs connected"
+if {$wrong_ties} {
+  fail "$wrong_ties unused spare inputs not on their group's tie net at their leakage level"
 } else {
-  pass "every spare output open"
+  pass "every unused spare input on its group's tie net at its leakage level"
+}
+if {$driven_outputs} {
+  fail "$driven_outputs unused spare outputs connected"
+} else {
+  pass "every unused spare output open"
+}
+
+# Check each used spare against the gate map: every pin on the net that it names, a constant on its own group's
+# tie net, whose tie cell gives the stated level
+if {[dict size $used]} {
+  set mismatched 0
+  set used_count 0
+  dict for {name pins} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_(g\d+)_} $name -> group]} {
+      incr mismatched
+      puts "  no spare $name"
+      continue
+    }
+    incr used_count
+    foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set actual [expr {$net eq "NULL" ? "open" : [$net getName]}]
+      if {![dict exists $pins $pin] || $actual ne [dict get $pins $pin]} {
+        incr mismatched
+        puts "  $name/$pin on $actual, the map names [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "nothing"}]"
+        continue
+      }
+      if {[regexp {^spare_(g\d+)_(lo|hi)$} $actual -> tie_group level]} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[[$other getInst] getMaster] getName]
+          }
+        }
+        set want [expr {$level eq "lo" ? "TIELO*" : "TIEHI*"}]
+        if {$tie_group ne $group || ![string match $want $driver]} {
+          incr mismatched
+          puts "  $name/$pin on $actual, driven by $driver, not its group's tie $level net"
+        }
+      }
+    }
+  }
+  if {$mismatched} {
+    fail "$mismatched used spare pins differ from the gate map"
+  } else {
+    pass "$used_count used spares wired as the gate map names, constants on their own group's tie nets"
+  }
 }
 
 # Check dont_touch on the gates, tie cells and tie nets, and count the flops that have it after the clock tree
@@ -246,7 +356,9 @@ foreach net [$block getNets] {
     lappend loose [$net getName]
   }
 }
-if {[llength $loose]} {
+if {[dict size $used]} {
+  puts "note: dont_touch not checked: the ECO database is read from DEF, which does not carry it"
+} elseif {[llength $loose]} {
   fail "[llength $loose] spare cells or tie nets without dont_touch, first [lindex $loose 0]"
 } else {
   pass "spare logic, tie cells and tie nets dont_touch"
@@ -346,6 +458,9 @@ dict for {number insts} $groups {
   }
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
+  if {[format "g%03d" [scan $number %d]] in $used_groups} {
+    continue
+  }
   dict set centers $number [list $x $y]
   dict lappend buckets "[expr {int($x) / $bucket}] [expr {int($y) / $bucket}]" [list $x $y]
 }
@@ -385,7 +500,19 @@ foreach inst $registers {
 }
 set message [format "nearest group at most %.2f um from a register (%s), %.2f um on average over %d registers" \
   [microns $worst] $worst_register [microns [expr {$total / [llength $registers]}]] [llength $registers]]
-if {$over} {
+if {[dict size $used]} {
+  set spare_gates 0
+  dict for {number insts} $groups {
+    foreach inst $insts {
+      if {![regexp {^(TIE|SDF)} [[$inst getMaster] getName]]} {
+        incr spare_gates
+      }
+    }
+  }
+  puts [format "Spares used: %d of %d spare gates, in %d groups; %d groups whole" [dict size $used] $spare_gates \
+    [llength [lsort -unique $used_groups]] [dict size $centers]]
+  puts "note: spacing of the whole groups left, reported and not judged: $over registers farther than $reach_limit um, $message"
+} elseif {$over} {
   fail "$over registers farther than $reach_limit um from a group, $message"
 } else {
   pass $message
