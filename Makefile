@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci-wide-eco wide-eco-function ci-wide-eco-function wide-eco-power wide-eco-views keep-wide-eco-views wide-eco-checks wide-eco-signoff release-1-5 wide-eco-picture layouts-1-5 wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: wide-eco-slacks ci-wide-eco wide-eco-function ci-wide-eco-function wide-eco-power wide-eco-views keep-wide-eco-views wide-eco-checks wide-eco-signoff release-1-5 wide-eco-picture layouts-1-5 wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -625,11 +625,17 @@ WIDE_ECO_WORK := $(WIDE_ECO_BUILD)/eco
 # six end-of-line spacing violations stayed between pins of two AO21 gates side by side.
 WIDE_ECO_LAYERS := M1 M5
 wide-eco: wide-final
-	$(call stage,wide_eco,cat eco_minmax/gate_map.txt scripts/eco_minmax_map.py flow/eco_minmax.tcl flow/eco_minmax_route.tcl \
-		scripts/splice_def.py flow/eco_minmax_db.tcl flow/final.tcl; echo THREADS=$(THREADS) LAYERS=$(WIDE_ECO_LAYERS),wide_final,\
+	$(call stage,wide_eco,cat eco_minmax/gate_map.txt scripts/eco_minmax_map.py scripts/eco_minmax_arrivals.tcl flow/eco_minmax.tcl \
+		flow/eco_minmax_route.tcl scripts/splice_def.py flow/eco_minmax_db.tcl flow/final.tcl; echo THREADS=$(THREADS) LAYERS=$(WIDE_ECO_LAYERS),wide_final,\
 		rm -rf $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && mkdir -p $(WIDE_ECO_WORK) $(WIDE_ECO_RESULTS) && \
 		python3 scripts/eco_minmax_map.py --netlist $(WIDE_RESULTS)/6_final.v --def $(WIDE_RESULTS)/6_final.def \
-			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(WIDE_ECO_WORK)/gate_map.txt --report $(WIDE_ECO_WORK)/gate_map_report.txt && \
+			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --nets-out $(WIDE_ECO_WORK)/map_nets.txt && \
+		CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" ECO_SDC=$(ROP_HOME)/constraints/rop_func.sdc ECO_SPEF=$(WIDE_RESULTS)/6_final.spef \
+		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_NETS=$(WIDE_ECO_WORK)/map_nets.txt ECO_ARRIVALS=$(WIDE_ECO_WORK)/map_arrivals.txt \
+			taskset -c $(CPUS) $(PNR_CMD) scripts/eco_minmax_arrivals.tcl > $(WIDE_ECO_WORK)/arrivals.log 2>&1 && grep "^arrivals:" $(WIDE_ECO_WORK)/arrivals.log && \
+		python3 scripts/eco_minmax_map.py --netlist $(WIDE_RESULTS)/6_final.v --def $(WIDE_RESULTS)/6_final.def \
+			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --arrivals $(WIDE_ECO_WORK)/map_arrivals.txt \
+			--out $(WIDE_ECO_WORK)/gate_map.txt --report $(WIDE_ECO_WORK)/gate_map_report.txt && \
 		diff eco_minmax/gate_map.txt $(WIDE_ECO_WORK)/gate_map.txt && \
 		CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" ECO_SDC=$(ROP_HOME)/constraints/rop_func.sdc ECO_SPEF=$(WIDE_RESULTS)/6_final.spef \
 		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_MAP=eco_minmax/gate_map.txt ECO_OUT=$(WIDE_ECO_WORK) \
@@ -724,6 +730,14 @@ release-1-5:
 	$(MAKE) --no-print-directory wide-eco-signoff SIGNOFF_ARGS=--release || status=1; \
 	echo "release-1-5: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+# Setup slack at SS of the registers that the ECO changes, by channel, with the worst path of each:
+# make wide-eco-slacks (SLACK_RESULTS=$(WIDE_RESULTS) for release 1.4)
+wide-eco-slacks:
+	CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" STAGE_DB=$(or $(SLACK_RESULTS),$(WIDE_ECO_RESULTS))/6_final.odb \
+	STAGE_SPEF=$(or $(SLACK_RESULTS),$(WIDE_ECO_RESULTS))/6_final.spef STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc SLACK_PATHS=1 \
+		taskset -c $(CPUS) $(PNR_CMD) scripts/eco_minmax_slacks.tcl > $(WIDE_ECO_BUILD)/slacks.txt 2>&1; \
+	status=$$?; grep "^slacks:" $(WIDE_ECO_BUILD)/slacks.txt; exit $$status
 
 # Small layout picture for the README, from the ECO layout of release 1.5
 wide-eco-picture: wide-eco

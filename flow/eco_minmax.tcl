@@ -193,12 +193,12 @@ dict for {channel entry} $channels {
       [expr {abs($x / $dbu - [lindex $point 0]) + abs($y / $dbu - [lindex $point 1])}] $role]
   }
 
-  # Move the comparison's input of the select's XOR gate to the new gates
+  # Move the select's XOR input, and any comparison input that the map gates, to the new gates
   foreach repin [dict get $entry repin] {
     lassign $repin inst_name pin_name old_name new_name
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![string match {X*OR2*} [[$inst getMaster] getName]]} {
-      eco_fail "no XOR gate $inst_name"
+    if {$inst eq "NULL"} {
+      eco_fail "no cell $inst_name"
     }
     set iterm [$inst findITerm $pin_name]
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $old_name} {

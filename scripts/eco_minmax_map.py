@@ -266,8 +266,8 @@ def mismatches(design, targets, values, patterns, release):
     return count
 
 
-# Abstract functions of one channel's select, over the variables source exponent all ones, source fraction
-# nonzero, the same two of the destination, and the release 1.4 select
+# Functions that name a cone's nets: the operands' exponent and fraction tests, their NaN tests, the comparison,
+# the release 1.4 select and its NaN test
 
 def signature(patterns, predicate):
     word = 0
@@ -290,29 +290,6 @@ PREDICATES = {
 }
 
 
-def table(function):
-    word = 0
-    for row in range(32):
-        s_e, s_m, d_e, d_m, sel = ((row >> bit) & 1 for bit in range(5))
-        if function(s_e, s_m, d_e, d_m, sel):
-            word |= 1 << row
-    return word
-
-
-ALL_ROWS = (1 << 32) - 1
-TABLES = {
-    "s_e": table(lambda s_e, s_m, d_e, d_m, sel: s_e),
-    "s_m": table(lambda s_e, s_m, d_e, d_m, sel: s_m),
-    "s": table(lambda s_e, s_m, d_e, d_m, sel: s_e and s_m),
-    "d_e": table(lambda s_e, s_m, d_e, d_m, sel: d_e),
-    "d_m": table(lambda s_e, s_m, d_e, d_m, sel: d_m),
-    "d": table(lambda s_e, s_m, d_e, d_m, sel: d_e and d_m),
-    "sel": table(lambda s_e, s_m, d_e, d_m, sel: sel),
-}
-TABLES["either"] = TABLES["s"] | TABLES["d"]
-TABLES["E"] = TABLES["s"] & TABLES["d"]
-TABLES["S"] = TABLES["d"] | (TABLES["sel"] & (ALL_ROWS ^ TABLES["s"]))
-
 # Ways to make each signal, as a function of signals made before: + is the signal, - its complement. The
 # select is fixed at the comparison's input of its XOR gate, which keeps driving the select's loads: the input
 # A becomes A' = (A & N) | R, where N is "neither operand NaN" and R = (d & ~b) | (s & b), b being the XOR's other
@@ -331,11 +308,15 @@ RECIPES = {
     "t+": [("nor2", "d-", "b+"), ("and2", "d+", "b-")],
     "u+": [("and2", "s+", "b+"), ("nor2", "s-", "b-")],
     "R+": [("ao21", "s+", "b+", "t+"), ("ao21", "d+", "b-", "u+"), ("ao22", "s+", "b+", "d+", "b-"), ("or2", "t+", "u+")],
-    "A+": [("ao21", "a+", "N+", "R+")],
+    "A+": [("ao21", "a+", "N+", "R+"), ("ao31", "a+", "s-", "d-", "R+")],
+    "N-": [("or2", "s+", "d+"), ("not", "N+")],
+    "w+": [("and2", "s+", "d-"), ("nor2", "s-", "d+")],
 }
 
 # Spare gates for each function, with the pins in the order of the function's operands; LO and HI are the
 # group's tie nets
+CHANNEL_RECIPES = RECIPES
+
 REALIZATIONS = {
     "and2": [("AO21x1_ASAP7_75t_R", ("A1", "A2"), {"B": "LO"}),
              ("AO32x1_ASAP7_75t_R", ("A1", "A2"), {"A3": "HI", "B1": "LO", "B2": "LO"})],
@@ -347,32 +328,15 @@ REALIZATIONS = {
     "not": [("NOR2x1_ASAP7_75t_R", ("A",), {"B": "LO"})],
     "ao21": [("AO21x1_ASAP7_75t_R", ("A1", "A2", "B"), {})],
     "ao22": [("AO32x1_ASAP7_75t_R", ("A1", "A2", "B1", "B2"), {"A3": "HI"})],
+    "ao31": [("AO32x1_ASAP7_75t_R", ("A1", "A2", "A3", "B1"), {"B2": "HI"})],
 }
 
 
-def operation_table(kind, operands):
-    a = operands
-    if kind == "and2":
-        return a[0] & a[1]
-    if kind == "and3":
-        return a[0] & a[1] & a[2]
-    if kind == "or2":
-        return a[0] | a[1]
-    if kind == "nor2":
-        return ALL_ROWS ^ (a[0] | a[1])
-    if kind == "not":
-        return ALL_ROWS ^ a[0]
-    if kind == "ao21":
-        return (a[0] & a[1]) | a[2]
-    if kind == "ao22":
-        return (a[0] & a[1]) | (a[2] & a[3])
-    raise ValueError(kind)
-
-
-def signal_table(name):
-    base, polarity = name[:-1], name[-1]
-    word = TABLES[base]
-    return word if polarity == "+" else ALL_ROWS ^ word
+def with_recipes(extra):
+    """Return the recipes with a channel's own entries added."""
+    recipes = dict(RECIPES)
+    recipes.update(extra)
+    return recipes
 
 
 def build(name, available, pool, made, active):
@@ -382,7 +346,7 @@ def build(name, available, pool, made, active):
         return
     if name in active:
         return
-    for recipe in RECIPES.get(name, []):
+    for recipe in CHANNEL_RECIPES.get(name, []):
         kind, operands = recipe[0], recipe[1:]
         for gates, rest, known in build_all(list(operands), available, pool, made, active | {name}):
             for master, pins, ties in REALIZATIONS[kind]:
@@ -419,6 +383,36 @@ def spare_groups(places):
     return groups, centers
 
 
+def assign_groups(gates, first, second, groups):
+    """Return each gate's group and cell: the near group goes first to the gates on the XOR gate's inputs, then
+    to the gates that feed them, then to the rest."""
+    free = {}
+    for group in (first, second):
+        for short_name, (cell, master, x, y) in sorted(groups[group].items()):
+            if master in SPARE_MIX:
+                free.setdefault(master, []).append((group, cell))
+    feeding = {operand for name, master, pins, tie_pins, kind in gates
+               if name in ("A+", "Bp+") or name.startswith("G") for _, operand in pins}
+    rank = lambda gate: (0 if gate[0] in ("A+", "Bp+") or gate[0].startswith("G") else 1 if gate[0] in feeding else 2)
+    where = {}
+    for name, master, pins, tie_pins, kind in sorted(gates, key=rank):
+        where[name] = free[master].pop(0)
+    return where
+
+
+# Delay in ps of each spare gate with a few um of wire at SS, from the ECO runs' paths
+GATE_DELAY = {"AO21x1_ASAP7_75t_R": 45.0, "AO32x1_ASAP7_75t_R": 60.0, "NOR2x1_ASAP7_75t_R": 40.0,
+              "OR2x2_ASAP7_75t_R": 45.0}
+
+
+def wire_cost(master):
+    """Delay in ps of a um of added wire behind a driver of this master."""
+    strength = re.search(r"x(\d+)(?:p\d+)?_ASAP7", master)
+    if not strength or strength.group(1) == "1":
+        return 1.5
+    return 0.8 if strength.group(1) == "2" else 0.5
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -428,9 +422,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--report")
     parser.add_argument("--patterns", type=int, default=20000)
+    parser.add_argument("--nets-out", help="write the nets that the gates may read, for their arrival times, and stop")
+    parser.add_argument("--arrivals", help="latest arrival in ps of each net that the gates may read, at SS")
     args = parser.parse_args()
 
     print(f"eco map: reading {args.netlist}")
@@ -512,7 +508,11 @@ def main():
         other_word = values[inputs[other_pin]]
 
         # Collect the nets that the new gates may read
+        # Keep the old NaN test's driver on a net of its own: it gives "neither operand NaN" (or its complement)
+        # early and from a strong gate, and the new gates can read it
         available = {"a+": inputs[compare_pin]}
+        kept_either = f"{tag}_none" if roots["either"][1] == "-" else f"{tag}_any"
+        available["N+" if roots["either"][1] == "-" else "N-"] = kept_either
         for key in ("s_e", "s_m", "s", "d_e", "d_m", "d"):
             for polarity in "+-":
                 if found[key + polarity]:
@@ -529,14 +529,42 @@ def main():
         either_root = roots["either"][0]
         points = [places[design.driver[either_root][0]][1:]] + [places[inst][1:] for inst, _ in design.loads[either_root]]
         center = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        compare_inst = design.driver[inputs[compare_pin]][0]
+        compare_master, compare_pins = insts[compare_inst]
+        compare_inputs = {pin: net for pin, net in compare_pins.items() if directions[compare_master].get(pin) == "input"}
         plans[(lane, channel)] = dict(prefix=prefix, tag=tag, targets=targets, order=order, leaves=leaves, roots=roots,
+                                      compare_gate=(compare_inst, compare_master, compare_inputs),
+                                      extra_nets=list(compare_inputs.values()) + list(inputs.values()) + [roots["either"][0]],
+                                      kept_either=kept_either,
                                       xor=(xor_inst, xor_master, compare_pin, inputs), available=available,
-                                      wanted=wanted, near=near, center=center)
+                                      wanted=wanted, near=near, center=center,
+                                      compare=places[design.driver[inputs[compare_pin]][0]][1:])
 
-    # Take the nearest free group to each XOR gate, nearest pairs first, then the nearest to each NaN test
+    # Write the nets that the gates may read, or read their arrival times
+    if args.nets_out:
+        nets = sorted({net for plan in plans.values() for net in list(plan["available"].values()) + plan["extra_nets"]
+                       if not net.startswith("eco_minmax")})
+        with open(args.nets_out, "w") as handle:
+            handle.write("\n".join(nets) + "\n")
+        print(f"eco map: {len(nets)} nets written to {args.nets_out}")
+        return
+    if not args.arrivals or not args.out or not args.report:
+        fail("give --arrivals, --out and --report, or --nets-out")
+    arrivals = {}
+    for line in open(args.arrivals):
+        name, value = line.split()
+        arrivals[name] = float(value)
+
+    # Take the free group with the shortest way from each comparison to its XOR gate, shortest first, then the
+    # free group nearest to it
+    def way(group, key, plan, role):
+        if role == "first":
+            return distance(centers[group], plan["near"]) + distance(centers[group], plan["compare"])
+        return distance(centers[group], centers[chosen[key]["first"]])
+
     chosen = {}
-    for role, point in (("first", "near"), ("second", "center")):
-        pairs = sorted((distance(centers[group], plan[point]), key, group) for key, plan in plans.items() for group in centers)
+    for role in ("first", "second"):
+        pairs = sorted((way(group, key, plan, role), key, group) for key, plan in plans.items() for group in centers)
         for length, key, group in pairs:
             if group in used_groups or role in chosen.get(key, {}):
                 continue
@@ -550,34 +578,111 @@ def main():
         sel_root, sel_polarity = roots["sel"]
         either_root = roots["either"][0]
         first, second = chosen[(lane, channel)]["first"], chosen[(lane, channel)]["second"]
+        # Two ways to fix the select. The first puts A' = (A & N) | R on the comparison's input of the XOR gate.
+        # The second holds the comparison at a constant K when an operand is NaN, by gating early inputs of its last
+        # gate with N (or with "any NaN" for an input held at 1), and steers the XOR's other input instead:
+        # B' = (B & N) | d when the XOR then gives d's select, else (B & N) | (s & ~d).
+        compare_inst, compare_master, compare_inputs = plan["compare_gate"]
+        other_pin = [pin for pin in inputs if pin != compare_pin][0]
+
+        # Read the old NaN test's driver only where it settles well ahead of the comparison. In the alpha channels
+        # it settles with the comparison, and its longer wire made it later still.
+        compare_arrival = arrivals[inputs[compare_pin]]
+        if arrivals[either_root] > compare_arrival - 100.0:
+            available = {name: net for name, net in available.items() if net != plan["kept_either"]}
+        options = [("input", {}, dict(available), ["A+", "E" + roots["either"][1]], {})]
+        function = design.function(compare_master, "Y")
+        nets = sorted(set(compare_inputs.values()))
+        for size in (1, 2):
+            for chosen_nets in itertools.combinations(nets, size):
+                for levels in itertools.product((0, 1), repeat=size):
+                    held = dict(zip(chosen_nets, levels))
+                    results = set()
+                    free_nets = [net for net in nets if net not in held]
+                    for values in itertools.product((0, 1), repeat=len(free_nets)):
+                        assignment = dict(zip(free_nets, values))
+                        assignment.update(held)
+                        results.add(function({pin: assignment[net] for pin, net in compare_inputs.items()}, 1))
+                    if len(results) != 1:
+                        continue
+                    constant = results.pop()
+                    flip = (1 if sel_polarity == "-" else 0) ^ constant ^ (1 if xor_master.startswith("XNOR2") else 0)
+                    recipes = {"Bp+": [("ao21", "bx+", "N+", "w+" if flip else "d+")]}
+                    extra = dict(available)
+                    extra["bx+"] = inputs[other_pin]
+                    names = {}
+                    for index, (net, level) in enumerate(held.items()):
+                        extra[f"x{index}+"] = net
+                        recipes[f"G{index}+"] = [("or2", f"x{index}+", "N-")] if level else [("and2", f"x{index}+", "N+")]
+                        names[f"G{index}+"] = net
+                    options.append(("steer", recipes, extra, ["Bp+", "E" + roots["either"][1]] + list(names), names))
+
+        # Score each way by the time that the XOR gate's inputs settle, from the nets' arrival at SS in the
+        # routed 1.4 layout, each spare gate's delay with 8 ps for each further gate that it drives, and 1.5, 0.8
+        # or 0.5 ps a um of added wire by the strength of its driver (x1, x2, stronger), as the ECO runs' paths
+        # showed, then by the number of gates. The gates next to the XOR gate or the
+        # comparison's last gate sit in the near group, the rest in the second.
+        global CHANNEL_RECIPES
         pool = {master: 2 * count for master, (short, count) in SPARE_MIX.items()}
+        xor_place = places[xor_inst][1:]
         best = None
-        for gates, rest, made in build_all(wanted, available, pool, {}, frozenset()):
-            if best is None or len(gates) < len(best):
-                best = gates
+        best_key = None
+        for way, recipes, extra, wanted_names, gated in options:
+            CHANNEL_RECIPES = with_recipes(recipes)
+            for gates, rest, made in build_all(wanted_names, extra, pool, {}, frozenset()):
+                arrival = {}
+                for name, net in extra.items():
+                    source = either_root if net == plan["kept_either"] else net
+                    if source in arrivals:
+                        driver_master = insts[design.driver[source][0]][0]
+                        arrival[name] = (arrivals[source], places[design.driver[source][0]][1:], wire_cost(driver_master))
+                where = assign_groups(gates, first, second, groups)
+                readers = collections.Counter(operand for _, _, pins, _, _ in gates for _, operand in pins)
+                for name, master, pins, tie_pins, kind in gates:
+                    here = centers[where[name][0]]
+                    latest = max(arrival[operand][0] + arrival[operand][2] * distance(arrival[operand][1], here) / dbu
+                                 for _, operand in pins if operand in arrival)
+                    load = 8.0 * max(0, readers[name] - 1)
+                    arrival[name] = (latest + GATE_DELAY[master] + load, here, wire_cost(master))
+                if way == "input":
+                    settle = arrival["A+"][0] + arrival["A+"][2] * distance(arrival["A+"][1], xor_place) / dbu
+                else:
+                    gate_place = places[compare_inst][1:]
+                    late = max((arrivals[net] for pin, net in compare_inputs.items() if net not in gated.values()),
+                               default=0.0)
+                    gated_at = max(arrival[name][0] + arrival[name][2] * distance(arrival[name][1], gate_place) / dbu
+                                   for name in gated)
+                    steer = arrival["Bp+"][0] + arrival["Bp+"][2] * distance(arrival["Bp+"][1], xor_place) / dbu
+                    settle = max(compare_arrival + max(0.0, gated_at - late), steer)
+                key = (round(settle, 1), len(gates))
+                if best is None or key < best_key:
+                    best, best_key, best_way, best_gated, best_extra = gates, key, way, gated, extra
+        CHANNEL_RECIPES = RECIPES
         if best is None:
             fail(f"{prefix}: no mapping onto two spare groups")
+        available = best_extra
+        plan["way"] = best_way
+        plan["settle"] = best_key[0]
 
-        # Give the gate on the comparison's path the near group, and fill the rest in from both
-        free = {}
-        for group in (first, second):
-            cells = groups[group]
-            for short_name, (cell, master, x, y) in sorted(cells.items()):
-                if master in SPARE_MIX:
-                    free.setdefault(master, []).append((group, cell))
+        # Give the gates on the XOR gate's inputs the near group first, then the gates that feed them
+        where = assign_groups(best, first, second, groups)
         output_net = {}
         gate_lines = []
-        for name, master, pins, tie_pins, kind in sorted(best, key=lambda gate: gate[0] != "A+"):
+        for name, master, pins, tie_pins, kind in best:
             if name == "A+":
                 output_net[name] = f"{tag}_compare"
+            elif name == "Bp+":
+                output_net[name] = f"{tag}_steer"
+            elif name.startswith("G"):
+                output_net[name] = f"{tag}_gated{name[1:-1]}"
             elif name.startswith("E"):
                 output_net[name] = either_root
             else:
                 output_net[name] = f"{tag}_{name[:-1]}" + ("_n" if name.endswith("-") else "")
         signal_net = dict(available)
         signal_net.update(output_net)
-        for name, master, pins, tie_pins, kind in sorted(best, key=lambda gate: gate[0] != "A+"):
-            group, cell = free[master].pop(0)
+        for name, master, pins, tie_pins, kind in sorted(best, key=lambda gate: where[gate[0]][1]):
+            group, cell = where[name]
             ties = {"LO": f"spare_{group}_lo", "HI": f"spare_{group}_hi"}
             connections = [f"{pin}={signal_net[operand]}" for pin, operand in pins]
             connections += [f"{pin}={ties[level]}" for pin, level in sorted(tie_pins.items())]
@@ -587,14 +692,28 @@ def main():
         either_driver = design.driver[either_root]
         map_lines.append(f"channel {lane} {channel} {first} {near[0] / dbu:.2f} {near[1] / dbu:.2f} "
                          f"{second} {center[0] / dbu:.2f} {center[1] / dbu:.2f}")
-        map_lines.append(f"repin {xor_inst} {compare_pin} {inputs[compare_pin]} {tag}_compare")
-        map_lines.append(f"redrive {either_root} {either_driver[0]} {either_driver[1]} -")
+        repins = []
+        if best_way == "input":
+            repins.append((xor_inst, compare_pin, inputs[compare_pin], f"{tag}_compare"))
+        else:
+            repins.append((xor_inst, other_pin, inputs[other_pin], f"{tag}_steer"))
+            for name, net in sorted(best_gated.items()):
+                for pin, other in sorted(compare_inputs.items()):
+                    if other == net:
+                        repins.append((compare_inst, pin, net, output_net[name]))
+        for repin in repins:
+            map_lines.append(f"repin {' '.join(repin)}")
+        kept = plan["kept_either"] if any(signal_net[operand] == plan["kept_either"] for _, _, pins, _, _ in best
+                                          for _, operand in pins) else "-"
+        map_lines.append(f"redrive {either_root} {either_driver[0]} {either_driver[1]} {kept}")
         for cell, master, connections, name, kind in gate_lines:
             map_lines.append(f"gate {cell} {master} {' '.join(connections)}")
-        changes[(lane, channel)] = (targets, (xor_inst, compare_pin, f"{tag}_compare"), either_driver, gate_lines)
+        changes[(lane, channel)] = (targets, repins, (either_driver, kept), gate_lines)
 
         report.append(f"{prefix}: cone of {len(order)} nets from {len(leaves)} stage 1 registers; select root "
-                      f"{sel_root} ({sel_polarity}, {xor_master} {xor_inst}, comparison on {compare_pin}), NaN root "
+                      f"{sel_root} ({sel_polarity}, {xor_master} {xor_inst}, comparison on {compare_pin}, fixed at "
+                      f"{'the comparison input' if best_way == 'input' else 'the other input, comparison held by ' + compare_inst}, "
+                      f"inputs settled by {best_key[0]:.1f} ps against {compare_arrival:.1f}), NaN root "
                       f"{either_root} ({roots['either'][1]}, {insts[either_driver[0]][0]} {either_driver[0]}); groups "
                       f"{first} ({distance(centers[first], near) / dbu:.2f} um from the XOR gate) and {second} "
                       f"({distance(centers[second], center) / dbu:.2f} um from the NaN test's cells)")
@@ -603,15 +722,20 @@ def main():
 
     # Apply the map to a copy of the netlist and check both releases' functions
     patched = {name: (master, dict(pins)) for name, (master, pins) in insts.items()}
-    for (lane, channel), (targets, repin, either_driver, gate_lines) in changes.items():
-        patched[repin[0]][1][repin[1]] = repin[2]
-        del patched[either_driver[0]][1][either_driver[1]]
+    for (lane, channel), (targets, repins, either_driver, gate_lines) in changes.items():
+        for inst, pin, old_net, new_net in repins:
+            patched[inst][1][pin] = new_net
+        (inst, pin), kept = either_driver
+        if kept == "-":
+            del patched[inst][1][pin]
+        else:
+            patched[inst][1][pin] = kept
         for cell, master, connections, name, kind in gate_lines:
             pins = dict(connection.split("=", 1) for connection in connections)
             patched[cell] = (master, pins)
     patched_design = Design(patched, functions, directions)
     checks = make_patterns(args.patterns, 151)
-    for (lane, channel), (targets, repin, either_driver, gate_lines) in changes.items():
+    for (lane, channel), (targets, repins, either_driver, gate_lines) in changes.items():
         order, leaves = patched_design.cone(targets)
         values = patched_design.simulate(order, leaves, checks)
         new = mismatches(patched_design, targets, values, checks, "1.5")
