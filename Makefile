@@ -682,15 +682,27 @@ keep-wide-eco-views:
 # DEF and GDS, each also seen failing on a bad copy, the spare check against the gate map, also seen failing on a
 # copy with one constant on the wrong tie, and the other checks of release 1.4
 WIDE_ECO_MASKS := M1,M2,M3,M4,M5,M6,V1,V2,V3,V4,V5
+
+# The DEF reader writes the keep-out's placement blockage to GDS layer 31/0, which the kit's layer map does not name
+WIDE_ECO_MASK_NAMES := --name 31/0=PLACEMENT_BLK
 wide-eco-checks: wide-eco wide-eco-power wide-eco-views wide-eco-sources
 	python3 scripts/compare_views.py --old views/wide --new $(WIDE_ECO_VIEWS) --threshold 5
 	python3 scripts/changed_nets.py --old $(WIDE_RESULTS)/6_final.def --new $(WIDE_ECO_RESULTS)/6_final.def \
-		--touched $(WIDE_ECO_WORK)/touched_nets.txt --out $(WIDE_ECO_BUILD)/changed_nets.txt
+		--touched $(WIDE_ECO_WORK)/touched_nets.txt --clock-ports clk,ring_clk --out $(WIDE_ECO_BUILD)/changed_nets.txt
+	python3 scripts/move_net_point.py --in $(WIDE_ECO_RESULTS)/6_final.def --touched $(WIDE_ECO_WORK)/touched_nets.txt \
+		--out $(WIDE_ECO_BUILD)/moved_net_point.def
+	@if python3 scripts/changed_nets.py --old $(WIDE_RESULTS)/6_final.def --new $(WIDE_ECO_BUILD)/moved_net_point.def \
+		--touched $(WIDE_ECO_WORK)/touched_nets.txt --clock-ports clk,ring_clk --out $(WIDE_ECO_BUILD)/moved_net_point.txt \
+		> $(WIDE_ECO_BUILD)/moved_net_point.log 2>&1; then \
+		echo "wide-eco-checks: FAIL the net check passed a copy with an untouched net moved"; exit 1; fi; \
+	grep "FAIL" $(WIDE_ECO_BUILD)/moved_net_point.log | head -3; \
+	echo "wide-eco-checks: the net check fails on the copy with an untouched net moved, as it must"
 	$(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO_RESULTS)/6_final.gds \
-		--allowed $(WIDE_ECO_MASKS) --out $(WIDE_ECO_BUILD)/changed_masks.txt
+		--allowed $(WIDE_ECO_MASKS) $(WIDE_ECO_MASK_NAMES) --jobs 3 --out $(WIDE_ECO_BUILD)/changed_masks.txt
 	$(PYTHON_EXE) scripts/move_base_shape.py --in $(WIDE_ECO_RESULTS)/6_final.gds --out $(WIDE_ECO_BUILD)/moved_base_shape.gds
 	@if $(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO_BUILD)/moved_base_shape.gds \
-		--allowed $(WIDE_ECO_MASKS) --out $(WIDE_ECO_BUILD)/moved_base_shape.txt > $(WIDE_ECO_BUILD)/moved_base_shape.log 2>&1; then \
+		--allowed $(WIDE_ECO_MASKS) $(WIDE_ECO_MASK_NAMES) --jobs 3 --out $(WIDE_ECO_BUILD)/moved_base_shape.txt \
+		> $(WIDE_ECO_BUILD)/moved_base_shape.log 2>&1; then \
 		echo "wide-eco-checks: FAIL the mask check passed a copy with a base-layer shape moved"; exit 1; fi; \
 	grep "FAIL" $(WIDE_ECO_BUILD)/moved_base_shape.log | head -3; \
 	echo "wide-eco-checks: the mask check fails on the copy with a base-layer shape moved, as it must"

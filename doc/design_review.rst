@@ -435,3 +435,63 @@ runs are named as in the specification.
        free tracks, and detailed routing ends clean.
      - run records ``wide_floorplan`` and ``wide_layout``, the sign-off's
        ``routing`` check
+   * - DR-M1
+     - The release 1.1 bench reads the cases that the 1.1 model writes, and
+       its specials case already sends NaN sources through minimum and
+       maximum, so on a correct 1.5 netlist it would expect the old results.
+     - serious
+     - The 1.5 bench patch points the bench at its own copy's cases, which
+       the patched model writes, and adds NaN traffic in both float formats
+       on both lanes. On the 1.1 RTL it fails 11 of 16 bench items; on the
+       1.5 RTL it passes 16 of 16.
+     - the ``bench`` check of ``rop_wide_eco``, the fault
+       ``minmax_release_1_4``
+   * - DR-M2
+     - The recipe destroys the whole wire of every touched net, so the
+       layers that change include the present wiring of tie nets and of nets
+       whose loads or driver change, not only the new wires.
+     - moderate
+     - The plan lists the touched nets' present layers (M1 to M6, V1 to V5)
+       as the ones that may change, and the route holds every other net as
+       fixed metal. The frozen check held V6 to M9 on the first ECO run that
+       produced a database.
+     - run records ``wide_eco_plan`` and ``wide_eco_layout``, the ``frozen``
+       check, the mask list of ``make wide-eco-checks``
+   * - DR-M3
+     - Random mutants will most likely miss the few changed gates of the
+       select.
+     - moderate
+     - Five faults of the changed select stand in ``signoff/rop_wide_eco.toml``.
+       A sixth, two NaNs returning an input, is not listed: the adder turns
+       any NaN into 0x7E00, so no port can show it (all 8,372,232 NaN pairs
+       compared equal at the channel's result).
+     - the ``faults`` check of ``rop_wide_eco``
+   * - DR-M4
+     - A spare check that only asks for tied inputs passes a used gate whose
+       constant sits on the wrong tie.
+     - moderate
+     - The spare check reads the gate map: every used pin on the named net,
+       a constant on its own group's tie net driven by the stated tie cell,
+       every unused input at its leakage level. It fails on a copy with one
+       constant moved from tie-low to tie-high.
+     - ``make wide-eco-checks``
+   * - DR-M5
+     - Goals taken loosely would pass an ECO that costs more power or drop
+       than planned.
+     - minor
+     - The power, drop and wire goals are release 1.4's figures plus twice
+       the plan's estimated change (0.03 mW, 0.001%, 1,550 um).
+     - the ``goals`` check of ``rop_wide_eco``
+   * - DR-M6
+     - A spare gate on the select's path, with its wire to the nearest free
+       group and back, costs 40 to 72 ps where release 1.4 left 44 to 53 ps,
+       and no cell may be resized or added.
+     - serious
+     - Not closed in the alpha channels. In six channels the comparison is
+       held at a constant through its early inputs and the select is steered
+       through the XOR gate's other input, so its path passes no spare gate.
+       In the alpha channels the destination's NaN test is as late as the
+       comparison, one AO21 stays on the path, and lane 1 channel 3 misses
+       setup by 14.6 ps, so release 1.5 is not signed off.
+     - run records ``wide_eco_plan`` and ``wide_eco_layout``, the ``slack``
+       check

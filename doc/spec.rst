@@ -878,43 +878,53 @@ Minimum and maximum ECO
 Release 1.5 changes the NaN rule of minimum and maximum (doc/interface.rst)
 on the routed layout of release 1.4, by metal alone. Every cell keeps its
 master, place and orientation. The change is wired from the slot's spare
-cells, and old gates are left with open outputs.
+cells, and two old gates are left with open outputs.
 
 In each of the eight channels the changed select feeds 17 registers of the
 stage 2 register: the 16 bits of term 0's operand and the sign of term 1's
 operand. Their cones in the routed netlist run back to the stage 1 operand
-and control registers and hold 131 to 241 nets. Two nets of each cone carry
-the change:
+and control registers and hold 131 to 241 nets. The select is an XOR gate of
+the comparison (A) and a decode of the operation (B), and a NaN test
+("either operand NaN") forces 0x7E00 later in the multiplexer. The change
+touches both:
 
-- The NaN test's root ("either operand NaN", in either polarity) is driven
-  by a spare gate that gives "both NaN", so that 0x7E00 is forced only then.
-- The select's XOR gate keeps driving the select, and its comparison input A
-  is replaced by A' = (A & N) | R. N is "neither operand NaN" and
-  R = (d & ~b) | (s & b), where s and d are the operands' NaN tests and b is
-  the XOR's other input in the select's polarity. With one NaN, A' depends on
-  b alone and makes the XOR pick the other operand.
+- The NaN test's net gets a spare gate that gives "both NaN", so that
+  0x7E00 is forced only then. Where the old NaN test settles early, its
+  driver stays and gives "neither operand NaN" (N) on a net of its own.
+- In six channels the last gate of the comparison has inputs that settle
+  early. Those inputs are gated with N, so that the comparison gives a
+  constant K when an operand is NaN, and the XOR gate's other input becomes
+  B' = (B & N) | d, or (B & N) | (s & ~d) where K and the select's polarity
+  ask for it, with s and d the operands' NaN tests. With one NaN the XOR gate
+  then picks the other operand, and the comparison's path passes no spare
+  gate.
+- In the two alpha channels the destination's NaN test settles with the
+  comparison, so the comparison input of the XOR gate is replaced by
+  A' = (A & N) | R, with R = (d & ~b) | (s & b) and b the XOR gate's other
+  input in the select's polarity.
 
 The gates come from the spare mix, with the group's tie nets as constants:
 an AO21 with B tied low is an AND, an AO21 with A2 tied high is an OR, and a
-NOR2 with B tied low is an inverter. The 59 gates (30 AO21x1, 15 NOR2x1,
-13 OR2x2, 1 AO32x1) take 16 of the 137 groups, two per channel. The AO21 on
-the comparison's path goes into the free group nearest to the XOR gate,
-3.7 to 10.5 um away, and the rest into the next group nearest to the NaN
-test. 121 groups stay whole. The map is ``eco_minmax/gate_map.txt``, made by
-``scripts/eco_minmax_map.py`` from the 1.4 netlist, which also simulates the
+NOR2 with B tied low is an inverter. The 57 gates (28 AO21x1, 13 OR2x2,
+12 NOR2x1, 4 AO32x1) take 16 of the 137 groups, two per channel: the free
+group on the shortest way from the comparison to its XOR gate (3.6 to
+10.5 um from the XOR gate), for the gates on the XOR gate's inputs, and the
+free group nearest to it. 121 groups stay whole. The map is
+``eco_minmax/gate_map.txt``, made by ``scripts/eco_minmax_map.py`` from the
+1.4 netlist and the nets' arrival times at SS, which also simulates the
 patched cones against both releases' rules.
 
-The ECO touches 130 nets (51 new). Their wiring is removed and routed again
-on M2 to M5, while every other net is held as fixed metal. The layers that
+The ECO touches 143 nets (55 new). Their wiring is removed and routed again
+on M1 to M5, while every other net is held as fixed metal. The layers that
 can change are M1 to M6 and V1 to V5, since the touched nets' present wiring
 reaches M6. V6, M7, V7, M8, V8 and M9 are held, and the sign-off's frozen
 check compares them with release 1.4.
 
-The AO21 and its wire cost 40 to 58 ps on the comparison's path. From the
-routed 1.4 slack the plan expects the changed paths at -20.7 to +33.7 ps at
-SS, so three channels may miss setup (run record ``wide_eco_plan``). The
-power and drop barely move (about 0.03 mW and 0.001%), and about 1,550 um of
-wire is added.
+Setup at SS falls short in the alpha channels. One spare gate with its wire
+to the nearest group and back costs about 50 ps there, where release 1.4
+left 44.5 and 53.0 ps, so lane 1 channel 3 misses by 14.6 ps and lane 0
+channel 3 keeps +1.9 ps. The other channels keep 22 to 89 ps (run record
+``wide_eco_layout``). Release 1.5 is therefore not signed off.
 
 Power workloads and targets
 ---------------------------
