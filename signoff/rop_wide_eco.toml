@@ -160,6 +160,19 @@ what = "unread_input"
 names = ["fill_addr[9]", "fill_addr[10]", "fill_addr[11]"]
 reason = "the target field of a fill address is not stored, because a cache line's contents do not depend on it"
 
+# Views of the ECO layout that the repository keeps beside those of release 1.4
+[[rebuilt]]
+committed = "views/wide_eco/rop.lef"
+built = "build/wide_eco/views/rop.lef"
+
+[[rebuilt]]
+committed = "views/wide_eco/rop_ss.lib"
+built = "build/wide_eco/views/rop_ss.lib"
+
+[[rebuilt]]
+committed = "views/wide_eco/rop_ff.lib"
+built = "build/wide_eco/views/rop_ff.lib"
+
 # Bumps in a checkerboard on the M9 strap pairs, 21.6 um apart across and 40 um up, VDD and VSS alternating, at
 # heights 20, 60, 100 and 140 um. Only strap pairs 0 to 10 carry bumps, since the last pair's VDD pad would stand
 # 7.4 um from the next slot's first VSS pad. Each bump feeds its own rail's strap at its centre and 8 um above and
