@@ -64,3 +64,8 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI after release 1.4", "cc77b77", ".ci/run from a fresh clone, empty home, 11 of 11 stages in 485 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_4.rst"
    "wide trial C", "7639dff", "global route, both floorplan fixes, no spares", "+5.1 (grt)", "0", "-0.7 (FF, grt)", "24 edges (free tracks)", "n/a", "n/a", "wide_floorplan.rst"
    "CI of the last records", "83c873d", ".ci/run from a fresh clone, empty home, 11 of 11 stages in 479 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_4.rst"
+   "1.5 plan", "155add0", "edit only, placement estimates of the changed paths", "-20.7 (estimate)", "n/a", "n/a", "n/a", "n/a", "59 spare gates planned", "wide_eco_plan.rst"
+   "1.5 ECO, failed calls", "155add0", "route script stopped (unset layer variable), then 6 violations left on M2", "n/a", "n/a", "n/a", "n/a", "6", "n/a", "wide_eco_layout.rst"
+   "1.5 ECO run 1", "1c78954", "GDS, first map, frozen and equiv PASS", "-21.25", "-301.1", "+29.6 (SS)", "n/a", "0", "0 cells added", "wide_eco_layout.rst"
+   "1.5 ECO trials 4 to 9", "f914fd6", "GDS, steered selects, own slack script", "-78.1 to -14.6", "n/a", "n/a", "n/a", "0", "0 cells added", "wide_eco_layout.rst"
+   "1.5 ECO final", "ac85b7d", "GDS, final map, DEF repeated byte for byte, sign-off slack -1.3 ps", "-14.6 (own), -1.3 (sign-off)", "n/a", "+6.5 (FF)", "n/a", "0", "0 cells added", "wide_eco_layout.rst"
