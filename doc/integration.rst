@@ -581,3 +581,58 @@ scripts/compare_views.py --old views/r12 --new views/wide --new-outline``.
 The power figures come from ``make wide-power`` and the clock and IR figures
 from the whole sign-off of ``signoff/rop_wide.toml`` on the wide layout
 (``runs/wide_layout.rst``).
+
+Release 1.5, minimum and maximum
+--------------------------------
+
+Release 1.5 changes the NaN rule of minimum and maximum (``doc/interface.rst``)
+by a metal-only ECO on the routed layout of release 1.4. Every cell keeps its
+master, place and orientation, fillers, taps and tie cells included, so the
+chip's base layers and M7 to M9 stay as they are. ``make wide-eco`` rebuilds
+it and ``make wide-eco-views`` writes its views into ``build/wide_eco/views``
+by the rules above. The LEF abstract, both timing models and the spare
+listing are kept in ``views/wide_eco``.
+
+Release 1.5 is not signed off. One path of lane 1 channel 3 misses setup by
+1.3 ps at SS, because a spare gate had to go on the alpha channel's
+comparison path and no cell may be resized or added (run record
+``wide_eco_layout``). Every other check of its sign-off passes.
+
+=============================== ==============================================
+Item                            Release 1.5 against release 1.4
+=============================== ==============================================
+Pins and abstract               the same 1,145 pins and shapes; the LEF lists
+                                ``VDD`` and ``VSS`` ahead of the signal pins,
+                                with the same shapes
+Changed masks                   M1 to M6 and V1 to V5; base layers, V6, M7,
+                                V7, M8, V8 and M9 unchanged
+Cells                           none added, removed, moved or resized
+Nets rerouted                   143 (88 existing, 55 new), no other net moved
+Spare cells                     57 gates used in 16 groups (28 AO21x1,
+                                13 OR2x2, 12 NOR2x1, 4 AO32x1); 121 groups
+                                whole, 628 gates and 137 flops unused
+Setup at SS                     -1.3 ps in lane 1 channel 3 (+22.7 ps)
+Hold at FF                      +6.5 ps (+6.8 ps)
+Timing models                   minimum period of ``clk`` 902.6 ps at SS
+                                (872.4 ps); every other table within 5 ps
+Standard-cell power, full load  35.36 mW at SS (35.36 mW), 43.99 mW at TT
+                                (43.98 mW)
+Standard-cell power, idle       1.95 mW at SS (1.95 mW)
+Power at TT, workload, total    69.48 mW (69.47 mW)
+Static IR drop                  1.83% (1.83%)
+Wire length                     558,460 um (557,149 um)
+Read issue to write             13 clocks
+=============================== ==============================================
+
+The spares used are marked in ``views/wide_eco/rop_spares.txt`` with the
+nets of their pins. The groups left whole keep every register within
+29.9 um of a group, against 15.9 um in release 1.4: the used groups lie in
+the lanes' channel datapaths, where a later fix would now take a farther
+group. The minimum period in the SS model follows the internal path that
+misses setup. The other tables, port budgets and clock insertion are those of
+release 1.4, since the clock tree and every port path are untouched.
+
+The sign-off figures come from the whole sign-off of
+``signoff/rop_wide_eco.toml`` on the final ECO layout, the power figures from
+``make wide-eco-power``, and the view comparison from ``python3
+scripts/compare_views.py --old views/wide --new views/wide_eco``.

@@ -8,10 +8,42 @@ RTL. Release 1.1 clamps the source and constant colors of UNORM targets to
 release 1.1 function out anew with a quarter of the hold buffers and 43% less
 leakage, behind the same pins. Release 1.3 closes the release 1.1 function at
 833 ps as a drop-in for the 1.2 layout. Release 1.4 puts the release 1.1
-function at 888 ps into a wide slot with new edges and spare cells. Every
-release run rebuilt its layout from a clean clone and judged it again, and
-its record in ``runs/`` gives the reports' lines. The figures of all five
-releases side by side are in the README.
+function at 888 ps into a wide slot with new edges and spare cells. Release
+1.5 changes the NaN rule of minimum and maximum by a metal-only ECO from
+those spares, and is not signed off. Every release run rebuilt its layout
+from a clean clone and judged it again, and its record in ``runs/`` gives the
+reports' lines. The figures of all six releases side by side are in the
+README.
+
+Release 1.5
+-----------
+
+Release 1.5 gives the other operand from minimum and maximum when exactly
+one of them is NaN (``doc/interface.rst``), for a chip that has already
+taped out release 1.4, so the change is made in the metal alone. Its
+sources are the release 1.1 copy with the patches of ``eco_minmax/`` applied
+(RTL, reference model and its tests, bench and cases), in a copy of their
+own under ``build/wide_eco/src``. Its configuration is
+``signoff/rop_wide_eco.toml``, which takes the limits of release 1.4, a
+``[frozen]`` table against the 1.4 DEF and goals from the plan's estimates
+(``runs/wide_eco_plan.rst``). You build it with ``make wide-eco``, which
+rebuilds the 1.4 layout, checks the gate map ``eco_minmax/gate_map.txt``
+against the 1.4 netlist, wires 57 spare gates in, routes the 143 touched
+nets with every other net held, and runs the final stage.
+
+The whole sign-off of the ECO layout in the working tree gave ``SIGNOFF
+FAIL rop_wide_eco: 29 passed; failed: record; open: slack, goals``. The
+frozen check found ports, pins, outline, clock tree, placement, base layers
+and V6 to M9 unchanged, and no cell added, removed, moved or resized. The
+equivalence checks proved the layout's netlist equal to a synthesis of the
+patched RTL, five faults of the changed select each failed the bench, and
+power (69.48 mW), drop (1.83%) and wire (558,460 um) met their goals. Setup
+missed by 1.3 ps in lane 1 channel 3, where the alpha channel's comparison
+passes a spare AO21, and the setup goal of +10 ps missed there and in lane 0
+channel 3. Both stand in ``tb/pending`` after three mappings
+(``runs/wide_eco_layout.rst``), so release 1.5 is not signed off. The record
+check failed because that run was the first of the configuration and had no
+row in ``runs/signoff.csv``.
 
 Release 1.4
 -----------

@@ -124,3 +124,28 @@ rop_wide,setup_slack_ns,0.02274
 rop_wide,synth_cells,77301
 rop_wide,timed_endpoints,73308
 rop_wide,wire_length_um,557149
+rop_wide_eco,bench_backpressure_blends_per_clock,2
+rop_wide_eco,bench_blends_per_clock,2
+rop_wide_eco,bench_cycles,4625
+rop_wide_eco,bench_draw_switch_clocks,2
+rop_wide_eco,bench_draw_switch_worst_clocks,2
+rop_wide_eco,bench_fill_stream_blends_per_clock,2
+rop_wide_eco,bench_fill_wait_worst_clocks,2
+rop_wide_eco,bench_one_bank_blends_per_clock,2
+rop_wide_eco,bench_partial_blends_per_clock,0.5
+rop_wide_eco,bench_read_to_write_worst_clocks,13
+rop_wide_eco,bench_window_end_ns,3676.3
+rop_wide_eco,bench_window_start_ns,1191.7
+rop_wide_eco,cell_area_um2,13546
+rop_wide_eco,core_area_um2,39475.4
+rop_wide_eco,die_area_um2,41246
+rop_wide_eco,excepted_endpoints,3472
+rop_wide_eco,exceptions,14
+rop_wide_eco,hold_slack_ns,0.006488
+rop_wide_eco,max_delays_ns,0.888
+rop_wide_eco,period_ns,0.888
+rop_wide_eco,power_mw,69.4788
+rop_wide_eco,setup_slack_ns,-0.001297
+rop_wide_eco,synth_cells,77234
+rop_wide_eco,timed_endpoints,73308
+rop_wide_eco,wire_length_um,558462
