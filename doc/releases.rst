@@ -31,19 +31,20 @@ rebuilds the 1.4 layout, checks the gate map ``eco_minmax/gate_map.txt``
 against the 1.4 netlist, wires 57 spare gates in, routes the 143 touched
 nets with every other net held, and runs the final stage.
 
-The whole sign-off of the ECO layout in the working tree gave ``SIGNOFF
-FAIL rop_wide_eco: 29 passed; failed: record; open: slack, goals``. The
-frozen check found ports, pins, outline, clock tree, placement, base layers
-and V6 to M9 unchanged, and no cell added, removed, moved or resized. The
-equivalence checks proved the layout's netlist equal to a synthesis of the
-patched RTL, five faults of the changed select each failed the bench, and
-power (69.48 mW), drop (1.83%) and wire (558,460 um) met their goals. Setup
-missed by 1.3 ps in lane 1 channel 3, where the alpha channel's comparison
-passes a spare AO21, and the setup goal of +10 ps missed there and in lane 0
+The whole sign-off of the ECO layout in the working tree, with
+``--record``, gave ``SIGNOFF OPEN rop_wide_eco: 29 passed; open: slack,
+goals``. The frozen check found ports, pins, outline, clock tree, placement,
+base layers and V6 to M9 unchanged, and no cell added, removed, moved or
+resized. The equivalence checks proved the layout's netlist equal to a
+synthesis of the patched RTL, five faults of the changed select each failed
+the bench, and 143 nets were rerouted (goal 260), with power (69.48 mW),
+drop (1.83%) and wire (558,460 um) within their goals. Setup missed by
+1.3 ps in lane 1 channel 3, where the alpha channel's comparison passes a
+spare AO21, and the setup goal of +10 ps missed there and in lane 0
 channel 3. Both stand in ``tb/pending`` after three mappings
-(``runs/wide_eco_layout.rst``), so release 1.5 is not signed off. The record
-check failed because that run was the first of the configuration and had no
-row in ``runs/signoff.csv``.
+(``runs/wide_eco_layout.rst``), so release 1.5 is not signed off. The run
+before it, without ``--record``, gave the same figures and failed only the
+record check, since ``runs/signoff.csv`` had no row for the configuration.
 
 Release 1.4
 -----------
