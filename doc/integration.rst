@@ -624,8 +624,9 @@ Wire length                     558,460 um (557,149 um)
 Read issue to write             13 clocks
 =============================== ==============================================
 
-The spares used are marked in ``views/wide_eco/rop_spares.txt`` with the
-nets of their pins. The groups left whole keep every register within
+The mask list, layer by layer with the shapes that differ from release 1.4,
+is ``views/wide_eco/rop_masks.txt``. The spares used are marked in
+``views/wide_eco/rop_spares.txt`` with the nets of their pins. The groups left whole keep every register within
 29.9 um of a group, against 15.9 um in release 1.4: the used groups lie in
 the lanes' channel datapaths, where a later fix would now take a farther
 group. The minimum period in the SS model follows the internal path that
