@@ -46,6 +46,13 @@ channel 3. Both stand in ``tb/pending`` after three mappings
 before it, without ``--record``, gave the same figures and failed only the
 record check, since ``runs/signoff.csv`` had no row for the configuration.
 
+The release run, ``make release-1-5`` from a clean clone of ``afa7d64``
+beside the locked files, rebuilt releases 1.0 to 1.4 to their DEF hashes,
+made the ECO's DEF to its own, and gave ``SIGNOFF FAIL rop_wide_eco (not
+signed off): 30 passed; failed: slack, goals``, since the release bars fail
+an open item. Its lock, rebuilt and record checks passed, and so did every
+own check (``runs/release_1_5.rst``). No tag marks release 1.5.
+
 Release 1.4
 -----------
 

@@ -72,3 +72,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.5 bench and faults", "ebcc3c1", "patched model tests 831 pass, bench 16 of 16 on the 1.5 RTL, 11 of 16 on the 1.4 function, 5 of 6 faults caught (sixth not visible at the ports)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_bench.rst"
    "1.5 whole sign-off", "2280445", "whole sign-off with --record, OPEN (29 passed; slack and goals open)", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "wide_eco_layout.rst"
    "1.5 own checks", "afa7d64", "make wide-eco-checks, PASS; masks M1 to M6 and V1 to V5, 143 nets, no neighbour moved", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_layout.rst"
+   "release 1.5", "afa7d64", "clean clone beside the lock copy, make release-1-5, FAIL (slack and goals open); 1.0 to 1.4 DEFs OK before, ECO DEF OK after, own checks PASS", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "release_1_5.rst"
+   "CI of 1.5", "afa7d64", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 858 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
