@@ -118,3 +118,8 @@ tests (831 passed) and the lock, design and bench checks of
 ``rop_wide_eco`` (bench 16 of 16), and the wide layout and its ECO, both
 DEFs OK against their hashes and the spare check passing against the gate
 map.
+
+After the records landed, ``.ci/run`` passed again from a fresh clone of
+``056b0f3`` with an empty home on the default cores: ``ci: 13 of 13 stages
+passed`` in 928 s, with both DEFs OK. The commits after ``afa7d64`` add
+documents, records, the mask list view and its copy step in the Makefile.
