@@ -70,6 +70,9 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.5 ECO trials 4 to 9", "f914fd6", "GDS, steered selects, own slack script", "-78.1 to -14.6", "n/a", "n/a", "n/a", "0", "0 cells added", "wide_eco_layout.rst"
    "1.5 ECO final", "ac85b7d", "GDS, final map, DEF repeated byte for byte, sign-off slack -1.3 ps", "-14.6 (own), -1.3 (sign-off)", "n/a", "+6.5 (FF)", "n/a", "0", "0 cells added", "wide_eco_layout.rst"
    "1.5 bench and faults", "ebcc3c1", "patched model tests 831 pass, bench 16 of 16 on the 1.5 RTL, 11 of 16 on the 1.4 function, 5 of 6 faults caught (sixth not visible at the ports)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_bench.rst"
+   "1.5 partial sign-offs", "1c78954", "run 1 and final map, slack FAIL (-4.8 and -1.3 ps), frozen, equiv, routing PASS; two pin-swap trials FAIL (-1.6, -3.1 ps)", "-4.8 to -1.3", "-25.5 (run 1)", "+7.0 (FF, run 1)", "n/a", "0", "n/a", "wide_eco_layout.rst"
+   "1.5 first whole sign-off", "0d76981", "whole sign-off, FAIL on record alone (no row yet), slack and goals open", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "wide_eco_layout.rst"
+   "1.5 own checks, stopped", "0d76981", "make wide-eco-checks stopped at its power runs beside the sign-off (memory), run again alone", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_layout.rst"
    "1.5 whole sign-off", "2280445", "whole sign-off with --record, OPEN (29 passed; slack and goals open)", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "wide_eco_layout.rst"
    "1.5 own checks", "afa7d64", "make wide-eco-checks, PASS; masks M1 to M6 and V1 to V5, 143 nets, no neighbour moved", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_layout.rst"
    "release 1.5", "afa7d64", "clean clone beside the lock copy, make release-1-5, FAIL (slack and goals open); 1.0 to 1.4 DEFs OK before, ECO DEF OK after, own checks PASS", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "release_1_5.rst"

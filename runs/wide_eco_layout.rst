@@ -112,6 +112,31 @@ costs about 50 ps where release 1.4 left 44.5 ps, so no mapping from the
 spare mix reaches 0 ps here without resizing or adding a cell. Lane 0
 channel 3 (53.0 ps in 1.4) reaches +1.9 ps, below the 10 ps goal.
 
+Sign-off runs
+-------------
+
+The sign-off's own timing reads the changed paths about 13 ps better than
+``make wide-eco-slacks``, so each map was also judged by its ``slack``
+check:
+
+.. csv-table::
+   :header: "Run", "Checks", "Result"
+   :widths: 22, 30, 40
+
+   "run 1 (second mapping)", "structure, frozen, equiv, slack, routing", "FAIL slack: -4.8 ps, 8 of 36,365 ends, TNS -25.5 ps, all in lane 1 channel 3; hold +7.0 ps at FF; the other four PASS"
+   "final map", "placement, structure, frozen, equiv, slack, routing", "FAIL slack: -1.3 ps, 1 end; the others PASS"
+   "final map, the AO21's A1 and A2 swapped (trial)", "slack", "FAIL slack: -1.6 ps; map not kept"
+   "final map, the XOR gate's inputs swapped (trial)", "slack", "FAIL slack: -3.1 ps, 2 ends; map not kept"
+   "final map, whole sign-off", "all", "FAIL on record alone (no row in ``runs/signoff.csv`` yet); slack and goals open; figures as below"
+   "final map, whole sign-off with ``--record``", "all", "OPEN: 29 passed; slack and goals open; 25 figures written to ``runs/signoff.csv``"
+
+The power runs and views made from run 1's layout were superseded by the
+final map and rebuilt. A first run of ``make wide-eco-checks`` started
+beside the recorded sign-off was stopped at its power runs: a changed input
+list had made its source stages run again, and its three power runs beside
+the sign-off's own would have taken most of the machine's memory. It ran
+again alone afterwards and passed.
+
 Final run
 ---------
 
