@@ -78,3 +78,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "release 1.5", "afa7d64", "clean clone beside the lock copy, make release-1-5, FAIL (slack and goals open); 1.0 to 1.4 DEFs OK before, ECO DEF OK after, own checks PASS", "-1.3", "-1.3", "+6.5 (FF)", "n/a", "0", "cells 13,546 um2", "release_1_5.rst"
    "CI of 1.5", "afa7d64", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 858 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
    "CI after release 1.5", "056b0f3", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 928 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
+   "CI of the last records", "ca9bdcf", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 870 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"

@@ -123,3 +123,6 @@ After the records landed, ``.ci/run`` passed again from a fresh clone of
 ``056b0f3`` with an empty home on the default cores: ``ci: 13 of 13 stages
 passed`` in 928 s, with both DEFs OK. The commits after ``afa7d64`` add
 documents, records, the mask list view and its copy step in the Makefile.
+
+A last ``.ci/run`` from a fresh clone of ``ca9bdcf``, with an empty home on
+the default cores, passed 13 of 13 stages in 870 s with both DEFs OK.
