@@ -46,7 +46,7 @@ define stage
 	fi
 endef
 
-.PHONY: wide-eco-slacks ci-wide-eco wide-eco-function ci-wide-eco-function wide-eco-power wide-eco-views keep-wide-eco-views wide-eco-checks wide-eco-signoff release-1-5 wide-eco-picture layouts-1-5 wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
+.PHONY: wide-eco2 wide-eco2-power wide-eco2-views keep-wide-eco2-views wide-eco2-checks wide-eco2-signoff release-1-5-1 wide-eco2-picture layouts-1-5-1 wide-eco-lane ci-wide-eco-lane ci-wide-eco2 wide-eco-slacks ci-wide-eco wide-eco-function ci-wide-eco-function wide-eco-power wide-eco-views keep-wide-eco-views wide-eco-checks wide-eco-signoff release-1-5 wide-eco-picture layouts-1-5 wide-eco wide-eco-sources wide-eco-synth wide-power wide-views keep-wide-views check-spares wide-checks wide-signoff release-1-4 wide-picture layouts-1-4 header-grid-ir floorplan-figures wide-floorplan wide-place wide-cts wide-grt wide-route wide-final ci-wide-place layouts-1-2 layouts-1-3 setup-classes r13-synth r13-floorplan r13-place r13-cts r13-grt r13-route r13-final r13-power r13-views keep-r13-views r13-checks r13-signoff release-1-3 r13-picture pin-places hold-causes power-classes r12-floorplan r12-place r12-cts r12-route r12-final r12-power r12-views keep-r12-views r12-checks r12-signoff release-1-2 r12-picture eco-picture eco-function ci-eco-function eco-sources eco-synth eco-cells eco eco-power eco-views keep-eco-views eco-checks eco-signoff ci-model-tests ci-check-tests ci-function ci-ring-unit ci-equiv ci-early ci-floorplan ci-own-checks hold-buffers synth outline floorplan place cts route final views signoff early model ci-place check-floorplan timing image lane-counts clean-flow equiv checks ci function power picture
 
 synth:
 	$(call stage,synth,cat $(RTL_FILES) design.json constraints/rop_func.sdc tools/synth.tcl; echo LANES=$(LANES),,\
@@ -745,18 +745,188 @@ release-1-5:
 	echo "release-1-5: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-# Setup slack at SS of the registers that the ECO changes, by channel, with the worst path of each:
-# make wide-eco-slacks (SLACK_RESULTS=$(WIDE_RESULTS) for release 1.4)
+# Setup slack at SS of the registers that the ECO changes, by channel, with the worst path of each, read as the
+# sign-off reads it: the slack check of SLACK_CONFIG runs into a folder of its own, and that folder's database
+# copy and extraction are timed under the sign-off's timer build. The flow's final-stage extraction and the
+# router's timer read these paths up to 13 ps worse (runs/wide_eco2_plan.rst). A failing slack check does not
+# stop the scorer, a missing database or extraction does.
+SLACK_CONFIG ?= signoff/rop_wide_eco2.toml
+SLACK_OUT ?= $(ROP_HOME)/build/slacks/$(basename $(notdir $(SLACK_CONFIG)))
+STA_CMD := openroad -no_splash -no_init -exit
 wide-eco-slacks:
-	CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" STAGE_DB=$(or $(SLACK_RESULTS),$(WIDE_ECO_RESULTS))/6_final.odb \
-	STAGE_SPEF=$(or $(SLACK_RESULTS),$(WIDE_ECO_RESULTS))/6_final.spef STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc SLACK_PATHS=1 \
-		taskset -c $(CPUS) $(PNR_CMD) scripts/eco_minmax_slacks.tcl > $(WIDE_ECO_BUILD)/slacks.txt 2>&1; \
-	status=$$?; grep "^slacks:" $(WIDE_ECO_BUILD)/slacks.txt; exit $$status
+	rm -rf $(SLACK_OUT) && mkdir -p $(SLACK_OUT)
+	signoff run $(SLACK_CONFIG) --only slack --out $(SLACK_OUT)/signoff > $(SLACK_OUT)/signoff.log 2>&1; \
+	grep -E "^(FAIL|PASS) +slack|^ +fail |^figures:|^SIGNOFF" $(SLACK_OUT)/signoff.log
+	CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" STAGE_DB=$(SLACK_OUT)/signoff/layout/final.odb \
+	STAGE_SPEF=$(SLACK_OUT)/signoff/parasitics/SS.spef STAGE_SDC=$(ROP_HOME)/constraints/rop_func.sdc SLACK_PATHS=1 \
+		taskset -c $(CPUS) $(STA_CMD) scripts/eco_minmax_slacks.tcl > $(SLACK_OUT)/slacks.txt 2>&1; \
+	status=$$?; grep "^slacks:" $(SLACK_OUT)/slacks.txt; exit $$status
 
 # Small layout picture for the README, from the ECO layout of release 1.5
 wide-eco-picture: wide-eco
 	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(WIDE_ECO_BUILD) RESULTS=$(WIDE_ECO_RESULTS)
 	convert $(WIDE_ECO_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
+
+# Release 1.5.1: the minimum and maximum change of release 1.5 with a new metal map on the same release 1.4 base
+# layers. The six channels that keep their margin keep release 1.5's gates. The two alpha channels are mapped
+# again from single spare gates of any group and the cell that the change releases, in the ways that the routed
+# trials ranked first (runs/wide_eco2_plan.rst, runs/wide_eco2_layout.rst).
+WIDE_ECO2_BUILD := $(ROP_HOME)/build/wide_eco2
+WIDE_ECO2_RESULTS := $(ORFS_WORK)/results/asap7/rop/wide_eco2
+WIDE_ECO2_ORFS = $(call orfs_run,config_wide.mk,$(ECO_BUILD)/synth/rop.v) FLOW_VARIANT=wide_eco2
+WIDE_ECO2_WORK := $(WIDE_ECO2_BUILD)/eco
+WIDE_ECO2_MAP := eco_minmax/gate_map_1_5_1.txt
+WIDE_ECO2_REMAP := 0.3 1.3
+WIDE_ECO2_WAYS := 0.3=nor/d|~(x|s); 1.3=hold ao320+ao320 on _129782_ at _041885_&net3160/s|x~dm
+WIDE_ECO2_MAP_ARGS = --netlist $(WIDE_RESULTS)/6_final.v --def $(WIDE_RESULTS)/6_final.def \
+	--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --base-map eco_minmax/gate_map.txt --remap "$(WIDE_ECO2_REMAP)"
+wide-eco2: wide-final
+	$(call stage,wide_eco2,cat $(WIDE_ECO2_MAP) eco_minmax/gate_map.txt scripts/eco_minmax2_map.py scripts/eco_minmax_map.py \
+		scripts/eco_minmax_arrivals.tcl flow/eco_minmax.tcl flow/eco_minmax_route.tcl scripts/splice_def.py flow/eco_minmax_db.tcl \
+		flow/final.tcl; echo THREADS=$(THREADS) LAYERS=$(WIDE_ECO_LAYERS) WAYS='$(WIDE_ECO2_WAYS)',wide_final,\
+		rm -rf $(WIDE_ECO2_WORK) $(WIDE_ECO2_RESULTS) && mkdir -p $(WIDE_ECO2_WORK) $(WIDE_ECO2_RESULTS) && \
+		python3 scripts/eco_minmax2_map.py $(WIDE_ECO2_MAP_ARGS) --nets-out $(WIDE_ECO2_WORK)/map_nets.txt && \
+		CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" ECO_SDC=$(ROP_HOME)/constraints/rop_func.sdc ECO_SPEF=$(WIDE_RESULTS)/6_final.spef \
+		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_NETS=$(WIDE_ECO2_WORK)/map_nets.txt ECO_ARRIVALS=$(WIDE_ECO2_WORK)/map_arrivals.txt \
+			taskset -c $(CPUS) $(PNR_CMD) scripts/eco_minmax_arrivals.tcl > $(WIDE_ECO2_WORK)/arrivals.log 2>&1 && grep "^arrivals:" $(WIDE_ECO2_WORK)/arrivals.log && \
+		python3 scripts/eco_minmax2_map.py $(WIDE_ECO2_MAP_ARGS) --choose '$(WIDE_ECO2_WAYS)' --arrivals $(WIDE_ECO2_WORK)/map_arrivals.txt \
+			--out $(WIDE_ECO2_WORK)/gate_map.txt --report $(WIDE_ECO2_WORK)/gate_map_report.txt && \
+		diff $(WIDE_ECO2_MAP) $(WIDE_ECO2_WORK)/gate_map.txt && \
+		CORNER_LIBS="$(call wide_value,SLOW_LIB_FILES)" ECO_SDC=$(ROP_HOME)/constraints/rop_func.sdc ECO_SPEF=$(WIDE_RESULTS)/6_final.spef \
+		ECO_START_DB=$(WIDE_RESULTS)/6_final.odb ECO_MAP=$(WIDE_ECO2_MAP) ECO_OUT=$(WIDE_ECO2_WORK) \
+			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax.tcl > $(WIDE_ECO2_WORK)/edit.log 2>&1 && grep "^eco:" $(WIDE_ECO2_WORK)/edit.log && \
+		LEFS="$(call wide_value,TECH_LEF) $(call wide_value,SC_LEF) $(call wide_value,ADDITIONAL_LEFS)" ECO_OUT=$(WIDE_ECO2_WORK) \
+		ECO_MIN_LAYER=$(word 1,$(WIDE_ECO_LAYERS)) ECO_MAX_LAYER=$(word 2,$(WIDE_ECO_LAYERS)) THREADS=$(THREADS) \
+			taskset -c $(CPUS) $(PNR_CMD) flow/eco_minmax_route.tcl > $(WIDE_ECO2_WORK)/route.log 2>&1 && grep "^eco route:" $(WIDE_ECO2_WORK)/route.log && \
+		python3 scripts/splice_def.py --edited $(WIDE_ECO2_WORK)/eco_edit.def --routed $(WIDE_ECO2_WORK)/eco_routed.def \
+			--nets $(WIDE_ECO2_WORK)/touched_nets.txt --out $(WIDE_ECO2_WORK)/eco_spliced.def && \
+		LEFS="$(call wide_value,TECH_LEF) $(call wide_value,SC_LEF) $(call wide_value,ADDITIONAL_LEFS)" ECO_OUT=$(WIDE_ECO2_WORK) \
+		ECO_DB=$(WIDE_ECO2_RESULTS)/6_1_fill.odb $(PNR_CMD) flow/eco_minmax_db.tcl > $(WIDE_ECO2_WORK)/db.log 2>&1 && \
+		cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO2_RESULTS)/6_1_fill.sdc && cp $(WIDE_RESULTS)/6_final.sdc $(WIDE_ECO2_RESULTS)/6_final.sdc && \
+		$(WIDE_ECO2_ORFS) do-6_report do-gds)
+
+# Standard-cell power of the 1.5.1 layout at idle, partial and full load, from the 1.5 bench's activity
+WIDE_ECO2_POWER_OUT := $(WIDE_ECO2_BUILD)/power
+WIDE_ECO2_POWER_INPUTS := $(subst signoff/rop_wide_eco.toml,signoff/rop_wide_eco2.toml,$(WIDE_ECO_POWER_INPUTS))
+wide-eco2-power: wide-eco2 wide-eco-sources
+	$(call stage,wide_eco2_power,cat $(WIDE_ECO2_POWER_INPUTS) $(WIDE_ECO_RTL_FILES); signoff --version,wide_eco2,\
+		scripts/power_runs.sh --config signoff/rop_wide_eco2.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(WIDE_ECO2_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(WIDE_ECO2_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(WIDE_ECO2_POWER_OUT)/partial_$${corner}/report.json --full $(WIDE_ECO2_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the 1.5.1 layout, made by the rules of the 1.0 views, and the spare listing with the used spares
+WIDE_ECO2_VIEWS := $(WIDE_ECO2_BUILD)/views
+wide-eco2-views: wide-eco2 wide-eco2-power
+	$(call stage,wide_eco2_views,cat $(VIEW_SOURCES) scripts/spare_listing.py $(WIDE_ECO2_MAP) $(STAMPS)/wide_eco2_power.key,wide_eco2,\
+		rm -rf $(WIDE_ECO2_VIEWS) $(WIDE_ECO2_BUILD)/view_work && mkdir -p $(WIDE_ECO2_VIEWS) $(WIDE_ECO2_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(WIDE_ECO2_RESULTS) VIEWS=$(WIDE_ECO2_VIEWS) \
+			VIEW_WORK=$(WIDE_ECO2_BUILD)/view_work POWER_OUT=$(WIDE_ECO2_POWER_OUT) VIEW_OUTLINE=wide && \
+		python3 scripts/spare_listing.py --def $(WIDE_ECO2_RESULTS)/6_final.def --map $(WIDE_ECO2_MAP) \
+			--out $(WIDE_ECO2_VIEWS)/rop_spares.txt && ls -l $(WIDE_ECO2_VIEWS))
+
+# Copy the 1.5.1 views that the repository keeps, with the mask list of make wide-eco2-checks
+keep-wide-eco2-views:
+	mkdir -p views/wide_eco2
+	cp $(WIDE_ECO2_VIEWS)/rop.lef $(WIDE_ECO2_VIEWS)/rop_ss.lib $(WIDE_ECO2_VIEWS)/rop_ff.lib $(WIDE_ECO2_VIEWS)/rop_spares.txt views/wide_eco2/
+	{ echo "# Changed masks of release 1.5.1 against release 1.4, generated by scripts/changed_masks.py (make wide-eco2-checks); do not edit"; \
+		sed 's|$(ROP_HOME)/||' $(WIDE_ECO2_BUILD)/changed_masks.txt; } > views/wide_eco2/rop_masks.txt
+
+# Own checks of the 1.5.1 layout, as for release 1.5: views, changed nets and masks against release 1.4 with their
+# bad copies, the spare check against the new map with its wrong-tie and wrong-reuse copies, and the rest
+wide-eco2-checks: wide-eco2 wide-eco2-power wide-eco2-views wide-eco-sources
+	python3 scripts/compare_views.py --old views/wide --new $(WIDE_ECO2_VIEWS) --threshold 5
+	python3 scripts/changed_nets.py --old $(WIDE_RESULTS)/6_final.def --new $(WIDE_ECO2_RESULTS)/6_final.def \
+		--touched $(WIDE_ECO2_WORK)/touched_nets.txt --clock-ports clk,ring_clk --out $(WIDE_ECO2_BUILD)/changed_nets.txt
+	python3 scripts/move_net_point.py --in $(WIDE_ECO2_RESULTS)/6_final.def --touched $(WIDE_ECO2_WORK)/touched_nets.txt \
+		--out $(WIDE_ECO2_BUILD)/moved_net_point.def
+	@if python3 scripts/changed_nets.py --old $(WIDE_RESULTS)/6_final.def --new $(WIDE_ECO2_BUILD)/moved_net_point.def \
+		--touched $(WIDE_ECO2_WORK)/touched_nets.txt --clock-ports clk,ring_clk --out $(WIDE_ECO2_BUILD)/moved_net_point.txt \
+		> $(WIDE_ECO2_BUILD)/moved_net_point.log 2>&1; then \
+		echo "wide-eco2-checks: FAIL the net check passed a copy with an untouched net moved"; exit 1; fi; \
+	grep "FAIL" $(WIDE_ECO2_BUILD)/moved_net_point.log | head -3; \
+	echo "wide-eco2-checks: the net check fails on the copy with an untouched net moved, as it must"
+	$(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO2_RESULTS)/6_final.gds \
+		--allowed $(WIDE_ECO_MASKS) $(WIDE_ECO_MASK_NAMES) --jobs 3 --out $(WIDE_ECO2_BUILD)/changed_masks.txt
+	$(PYTHON_EXE) scripts/move_base_shape.py --in $(WIDE_ECO2_RESULTS)/6_final.gds --out $(WIDE_ECO2_BUILD)/moved_base_shape.gds
+	@if $(PYTHON_EXE) scripts/changed_masks.py --old $(WIDE_RESULTS)/6_final.gds --new $(WIDE_ECO2_BUILD)/moved_base_shape.gds \
+		--allowed $(WIDE_ECO_MASKS) $(WIDE_ECO_MASK_NAMES) --jobs 3 --out $(WIDE_ECO2_BUILD)/moved_base_shape.txt \
+		> $(WIDE_ECO2_BUILD)/moved_base_shape.log 2>&1; then \
+		echo "wide-eco2-checks: FAIL the mask check passed a copy with a base-layer shape moved"; exit 1; fi; \
+	grep "FAIL" $(WIDE_ECO2_BUILD)/moved_base_shape.log | head -3; \
+	echo "wide-eco2-checks: the mask check fails on the copy with a base-layer shape moved, as it must"
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO2_RESULTS)/6_final.odb SPARE_MAP=$(WIDE_ECO2_MAP)
+	PLACED_DB=$(WIDE_ECO2_RESULTS)/6_final.odb WRONG_TIE_DB=$(WIDE_ECO2_BUILD)/wrong_tie.odb $(PNR_CMD) scripts/wrong_tie.tcl
+	@if $(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO2_BUILD)/wrong_tie.odb SPARE_MAP=$(WIDE_ECO2_MAP) \
+		> $(WIDE_ECO2_BUILD)/wrong_tie.txt 2>&1; then \
+		echo "wide-eco2-checks: FAIL the spare check passed a constant on the wrong tie"; exit 1; fi; \
+	grep -q "^FAIL: .* used spare pins differ from the gate map" $(WIDE_ECO2_BUILD)/wrong_tie.txt || \
+		{ echo "wide-eco2-checks: FAIL the spare check failed on the wrong tie for another reason"; exit 1; }; \
+	echo "wide-eco2-checks: the spare check fails on the copy with a constant on the wrong tie, as it must"
+	PLACED_DB=$(WIDE_ECO2_RESULTS)/6_final.odb SPARE_MAP=$(WIDE_ECO2_MAP) WRONG_REUSE_DB=$(WIDE_ECO2_BUILD)/wrong_reuse.odb \
+		$(PNR_CMD) scripts/wrong_reuse.tcl
+	@if $(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO2_BUILD)/wrong_reuse.odb SPARE_MAP=$(WIDE_ECO2_MAP) \
+		> $(WIDE_ECO2_BUILD)/wrong_reuse.txt 2>&1; then \
+		echo "wide-eco2-checks: FAIL the spare check passed a reused cell's input on the wrong net"; exit 1; fi; \
+	grep -q "^FAIL: .* reused cell pins differ from the gate map" $(WIDE_ECO2_BUILD)/wrong_reuse.txt || \
+		{ echo "wide-eco2-checks: FAIL the spare check failed on the wrong reuse for another reason"; exit 1; }; \
+	echo "wide-eco2-checks: the spare check fails on the copy with a reused cell's input on the wrong net, as it must"
+	python3 scripts/check_clock_gating.py $(WIDE_ECO2_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(WIDE_ECO2_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(WIDE_ECO_RTL_FILES)
+	BENCH_WORK=$(WIDE_ECO2_BUILD)/bench $(BENCH_CMD) --design eco_minmax/design.json --bench-root $(WIDE_ECO_SRC) --latency workload
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(WIDE_ECO2_RESULTS)/6_final.odb \
+		FLOORPLAN_SYNTH=$(WIDE_ECO_BUILD)/synth/results.txt FLOORPLAN_CONFIG=flow/config_wide.mk
+	$(SCAN_FLUSH_CMD) --netlist $(WIDE_ECO2_RESULTS)/6_final.v --listing $(WIDE_RESULTS)/scan_chains.txt --work $(WIDE_ECO2_BUILD)/scan
+	$(MAKE) --no-print-directory hold-buffers STAGE=6_final RESULTS=$(WIDE_ECO2_RESULTS) HOLD_OUT=$(WIDE_ECO2_BUILD)
+	python3 scripts/check_recovery.py --hold-report $(WIDE_ECO2_BUILD)/hold_buffers_6_final.txt --power-runs $(WIDE_ECO2_POWER_OUT) \
+		$(foreach goal,$(WIDE_GOALS),--max "$(subst _, ,$(goal))")
+
+# Whole sign-off of the 1.5.1 layout and its own checks: make wide-eco2-signoff SIGNOFF_ARGS=--release for a release
+wide-eco2-signoff: wide-eco2 wide-eco2-views wide-eco-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_wide_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory wide-eco2-checks || status=1; \
+	$(MAKE) --no-print-directory wide-eco2-power || status=1; \
+	echo "wide-eco2-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Release 1.5.1 from a clean clone: rebuild the 1.0 to 1.5 layouts and compare their DEFs with the recorded hashes,
+# then run the new ECO, compare its DEF with its own hash, and judge it with the release bars
+release-1-5-1:
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory layouts-1-5-1 || status=1; \
+	$(MAKE) --no-print-directory wide-eco2-signoff SIGNOFF_ARGS=--release || status=1; \
+	echo "release-1-5-1: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Small layout picture for the README, from the layout of release 1.5.1
+wide-eco2-picture: wide-eco2
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(WIDE_ECO2_BUILD) RESULTS=$(WIDE_ECO2_RESULTS)
+	convert $(WIDE_ECO2_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
+
+# Lane unit bench of release 1.5 on its patched copy, then on a copy with the release 1.4 channel and the same
+# vectors, which must fail in the NaN minimum and maximum group and in no other
+WIDE_ECO_LANE := $(WIDE_ECO_BUILD)/lane
+WIDE_ECO_LANE_RANDOM ?= 3000
+wide-eco-lane: wide-eco-sources
+	rm -rf $(WIDE_ECO_LANE) && mkdir -p $(WIDE_ECO_LANE)
+	LANE_WORK=$(WIDE_ECO_LANE)/r15 LANE_RANDOM=$(WIDE_ECO_LANE_RANDOM) taskset -c $(CPUS) \
+		$(WIDE_ECO_SRC)/tb/unit/lane/run.sh > $(WIDE_ECO_LANE)/r15.log 2>&1 || { tail -30 $(WIDE_ECO_LANE)/r15.log; exit 1; }
+	grep -E '^lane (group|bench)' $(WIDE_ECO_LANE)/r15.log
+	cp -r $(WIDE_ECO_SRC) $(WIDE_ECO_LANE)/r14_src
+	patch -R -p1 -s -d $(WIDE_ECO_LANE)/r14_src < eco_minmax/rtl.patch
+	@if LANE_WORK=$(WIDE_ECO_LANE)/r14 LANE_VECTORS=$(WIDE_ECO_LANE)/r15/vectors.txt taskset -c $(CPUS) \
+		$(WIDE_ECO_LANE)/r14_src/tb/unit/lane/run.sh > $(WIDE_ECO_LANE)/r14.log 2>&1; then \
+		echo "wide-eco-lane: the release 1.4 channel passed the release 1.5 bench"; exit 1; \
+	fi
+	@grep -q '^lane bench FAIL' $(WIDE_ECO_LANE)/r14.log || { tail -30 $(WIDE_ECO_LANE)/r14.log; exit 1; }
+	@failing=$$(grep '^lane group ' $(WIDE_ECO_LANE)/r14.log | grep -v ' 0 failed$$'); echo "$$failing"; \
+	if [ -z "$$failing" ] || echo "$$failing" | grep -qv '^lane group NaN minimum and maximum: '; then \
+		echo "wide-eco-lane: the release 1.4 channel must fail in the NaN minimum and maximum group alone"; exit 1; \
+	fi
+	@echo "wide-eco-lane: the release 1.4 channel fails as it must, in the NaN minimum and maximum group alone"
 
 # Compare the DEFs of the named variants with their lines in runs/def_hashes.sha256, each of which must be there
 def_check = @for variant in $(1); do \
@@ -792,6 +962,12 @@ layouts-1-5:
 	$(call def_check,base eco r12 r13 wide)
 	$(MAKE) --no-print-directory wide-eco
 	$(call def_check,wide_eco)
+
+layouts-1-5-1:
+	$(MAKE) --no-print-directory eco r12-final r13-final wide-final wide-eco
+	$(call def_check,base eco r12 r13 wide wide_eco)
+	$(MAKE) --no-print-directory wide-eco2
+	$(call def_check,wide_eco2)
 
 # Release 1.2 from a clean clone: rebuild the 1.0 and 1.1 layouts and compare their DEFs with the recorded
 # hashes, then build the 1.2 layout, compare its DEF with its own hash, and judge it with the release bars

@@ -920,11 +920,39 @@ can change are M1 to M6 and V1 to V5, since the touched nets' present wiring
 reaches M6. V6, M7, V7, M8, V8 and M9 are held, and the sign-off's frozen
 check compares them with release 1.4.
 
-Setup at SS falls short in the alpha channels. One spare gate with its wire
-to the nearest group and back costs about 50 ps there, where release 1.4
-left 44.5 and 53.0 ps, so lane 1 channel 3 misses by 14.6 ps and lane 0
-channel 3 keeps +1.9 ps. The other channels keep 22 to 89 ps (run record
-``wide_eco_layout``). Release 1.5 is therefore not signed off.
+Setup at SS falls short in the alpha channels. By the sign-off, lane 1
+channel 3 misses by 1.3 ps, and release 1.5 is therefore not signed off. One
+spare gate with its wire to the nearest group and back costs about 56 ps
+there, where release 1.4 left 54.5 ps. Lane 0 channel 3 keeps +13.6 ps and
+the other channels 39.7 to 106.6 ps, by the slack scorer timed as the
+sign-off times (run records
+``wide_eco_layout`` and ``wide_eco2_plan``).
+
+Release 1.5.1 map
+~~~~~~~~~~~~~~~~~
+
+Release 1.5.1 makes the same change with a new metal set on the same release
+1.4 base layers. The six channels that keep their margin keep release 1.5's
+gates. The two alpha channels are mapped again from single spare gates of any
+group and from the cell that the change releases, by
+``scripts/eco_minmax2_map.py`` into ``eco_minmax/gate_map_1_5_1.txt``:
+
+- In lane 1 channel 3 the comparison's last gate (AO32x1) is held at 0 when
+  an operand is NaN through two input nets that settle early. Each of them
+  gets ``g & ~s & (~d_e | ~d_m)`` from one AO32x1, whose late input is the
+  destination's fraction test, which settles 60 ps before its NaN test. The
+  comparison then reaches the XOR gate as in release 1.4, and the XOR gate's
+  other input gets ``s | (b & ~d)``, again in one level from the fraction
+  test. The old NaN test driver (AND2x2) is rewired in place as one of the
+  gates.
+- In lane 0 channel 3 the comparison passes a NOR2x1 with "either operand
+  NaN", one stage 4.2 um from the XOR gate, and the XOR gate's other input
+  gets ``d | ~(b | s)``.
+
+The placement estimate plans lane 0 channel 3 at +32.6 ps and lane 1
+channel 3 at +42.4 ps. Maps are ranked on routed results, and the run record
+``wide_eco2_plan`` gives the gates, their distances, the estimate's error
+and the corrected slack scorer.
 
 Power workloads and targets
 ---------------------------

@@ -34,7 +34,11 @@ foreach line $map_lines {
     channel {
       set channel [lrange $words 1 2]
       dict set channels $channel [dict create groups [list [lindex $words 3] [lindex $words 6]] \
-        points [list [lrange $words 4 5] [lrange $words 7 8]] repin {} redrive {} gates {}]
+        points [list [lrange $words 4 5] [lrange $words 7 8]] repin {} redrive {} gates {} reuse {}]
+      if {[llength $words] == 3} {
+        dict set channels $channel groups {}
+        dict set channels $channel points {}
+      }
     }
     repin {
       dict with channels $channel {lappend repin [lrange $words 1 end]}
@@ -44,6 +48,9 @@ foreach line $map_lines {
     }
     gate {
       dict with channels $channel {lappend gates [lrange $words 1 end]}
+    }
+    reuse {
+      dict with channels $channel {lappend reuse [lrange $words 1 end]}
     }
     default {
       eco_fail "cannot read map line: $line"
@@ -170,6 +177,19 @@ proc free_groups {} {
   return $free
 }
 
+# Check that a spare gate is unused: every input on its own group's tie nets, its output open
+proc spare_free {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni [list spare_${group}_lo spare_${group}_hi])} {
+      eco_fail "[$inst getName] is not a free spare gate"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      eco_fail "[$inst getName] is not a free spare gate"
+    }
+  }
+}
+
 # Check each channel's registers, then take its group: the nearest free one to the cells it joins
 dict for {channel entry} $channels {
   lassign $channel lane index
@@ -183,8 +203,9 @@ dict for {channel entry} $channels {
   if {$registers != 112} {
     eco_fail "lane $lane channel $index has $registers stage 2 registers, not 112"
   }
-  set free [free_groups]
-  foreach group [dict get $entry groups] point [dict get $entry points] role {"the XOR gate" "the NaN test"} {
+  set free [expr {[llength [dict get $entry groups]] ? [free_groups] : {}}]
+  foreach group [dict get $entry groups] point [dict get $entry points] role [lrange {"the XOR gate" "the NaN test"} 0 \
+      [expr {[llength [dict get $entry groups]] - 1}]] {
     if {![dict exists $free $group]} {
       eco_fail "lane $lane channel $index: group $group is not whole and free"
     }
@@ -234,8 +255,14 @@ dict for {channel entry} $channels {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $gate 1]} {
       eco_fail "no spare $inst_name of [lindex $gate 1]"
     }
-    if {![regexp {^spare_(g\d+)_} $inst_name -> group] || $group ni [dict get $entry groups]} {
+    if {![regexp {^spare_(g\d+)_} $inst_name -> group]} {
+      eco_fail "$inst_name is not a spare gate"
+    }
+    if {[llength [dict get $entry groups]] && $group ni [dict get $entry groups]} {
       eco_fail "$inst_name is not in the channel's groups"
+    }
+    if {![llength [dict get $entry groups]]} {
+      spare_free $inst $group
     }
     $inst setDoNotTouch 0
     foreach connection [lrange $gate 2 end] {
@@ -257,6 +284,46 @@ dict for {channel entry} $channels {
       }
       $iterm connect $net
     }
+  }
+
+  # Rewire each cell that the change leaves without loads as a gate of its own: a released driver of the NaN
+  # test's root, in place, with every pin on the net that the map names
+  set released {}
+  foreach redrive [dict get $entry redrive] {
+    if {[lindex $redrive 3] eq "-"} {
+      lappend released [lindex $redrive 1]
+    }
+  }
+  foreach reuse [dict get $entry reuse] {
+    set inst_name [lindex $reuse 0]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [lindex $reuse 1]} {
+      eco_fail "no cell $inst_name of [lindex $reuse 1]"
+    }
+    if {$inst_name ni $released} {
+      eco_fail "$inst_name is not a cell that the change releases"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        eco_fail "$inst_name still drives [[$iterm getNet] getName]"
+      }
+    }
+    $inst setDoNotTouch 0
+    foreach connection [lrange $reuse 2 end] {
+      lassign [split $connection =] pin_name net_name
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        eco_fail "$inst_name has no pin $pin_name"
+      }
+      if {[string match spare_* $net_name]} {
+        eco_fail "$inst_name/$pin_name on a spare group's tie net"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect [find_net $net_name [string match eco_minmax_* $net_name]]
+    }
+    puts "eco: $inst_name reused in place"
   }
 }
 

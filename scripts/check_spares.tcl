@@ -66,6 +66,7 @@ set limit [expr {round(2 * $pitch * $dbu)}]
 # Read the ECO's gate map, if given: the spare gates that it uses, with the net of each pin
 set used {}
 set used_groups {}
+set reused {}
 if {[info exists ::env(SPARE_MAP)]} {
   if {[catch {open $::env(SPARE_MAP)} handle]} {
     fail "cannot read the gate map $::env(SPARE_MAP)"
@@ -74,9 +75,7 @@ if {[info exists ::env(SPARE_MAP)]} {
   foreach line [split [read $handle] \n] {
     set words [split $line " "]
     switch [lindex $words 0] {
-      channel {
-        lappend used_groups [lindex $words 3] [lindex $words 6]
-      }
+      channel {}
       gate {
         set pins {}
         foreach connection [lrange $words 3 end] {
@@ -84,6 +83,17 @@ if {[info exists ::env(SPARE_MAP)]} {
           dict set pins $pin $net
         }
         dict set used [lindex $words 1] $pins
+        if {[regexp {^spare_(g\d+)_} [lindex $words 1] -> group]} {
+          lappend used_groups $group
+        }
+      }
+      reuse {
+        set pins {}
+        foreach connection [lrange $words 3 end] {
+          lassign [split $connection =] pin net
+          dict set pins $pin $net
+        }
+        dict set reused [lindex $words 1] [list [lindex $words 2] $pins]
       }
       "" - "#" - repin - redrive {}
       default {
@@ -99,7 +109,8 @@ if {[info exists ::env(SPARE_MAP)]} {
     fail "no gates in the gate map $::env(SPARE_MAP)"
     finish
   }
-  puts "Gate map: [dict size $used] spare gates in [llength [lsort -unique $used_groups]] groups"
+  puts "Gate map: [dict size $used] spare gates in [llength [lsort -unique $used_groups]] groups,\
+    [dict size $reused] cells reused in place"
 }
 
 # Return the leakage level of each spare input from the spare mix: high for the listed pins, low for the rest
@@ -334,6 +345,35 @@ if {[dict size $used]} {
     fail "$mismatched used spare pins differ from the gate map"
   } else {
     pass "$used_count used spares wired as the gate map names, constants on their own group's tie nets"
+  }
+}
+
+# Check each cell that the map reuses in place: its master, every input on the net that the map names and its
+# output on its new net
+if {[dict size $reused]} {
+  set mismatched 0
+  dict for {name entry} $reused {
+    lassign $entry master_name pins
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [string match spare_* $name] || [[$inst getMaster] getName] ne $master_name} {
+      incr mismatched
+      puts "  no cell $name of $master_name to reuse"
+      continue
+    }
+    foreach iterm [concat [signal_iterms $inst INPUT] [signal_iterms $inst OUTPUT]] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      set actual [expr {$net eq "NULL" ? "open" : [$net getName]}]
+      if {![dict exists $pins $pin] || $actual ne [dict get $pins $pin]} {
+        incr mismatched
+        puts "  $name/$pin on $actual, the map names [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : "nothing"}]"
+      }
+    }
+  }
+  if {$mismatched} {
+    fail "$mismatched reused cell pins differ from the gate map"
+  } else {
+    pass "[dict size $reused] reused cells wired as the gate map names"
   }
 }
 

@@ -42,3 +42,14 @@ for {set lane 0} {$lane < 2} {incr lane} {
   }
 }
 puts [format "slacks: worst %.1f ps, design worst %.1f ps" $worst_all [expr {[sta::worst_slack -max] * 1.0}]]
+
+# Report the design's worst setup path
+set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+if {$path eq ""} {
+  puts "slacks: FAIL no setup path"
+  exit 1
+}
+puts [format "slacks: design worst at %s" [get_full_name [get_property $path endpoint]]]
+if {[info exists ::env(SLACK_PATHS)]} {
+  report_checks -to [get_property $path endpoint] -path_delay max -digits 1 -fields {fanout cap slew}
+}
