@@ -1032,7 +1032,7 @@ wide-eco-function: wide-eco-sources
 	signoff run signoff/rop_wide_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/wide_eco_function
 
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
-CI_STAGES := model-tests check-tests function eco-function wide-eco-function ring-unit place equiv early floorplan own-checks wide-place wide-eco
+CI_STAGES := model-tests check-tests function eco-function wide-eco-function wide-eco-lane ring-unit place equiv early floorplan own-checks wide-place wide-eco wide-eco2
 ci:
 	@count=0; \
 	for stage in $(CI_STAGES); do \
@@ -1058,6 +1058,13 @@ ci-wide-eco-function: wide-eco-function
 ci-wide-eco: wide-eco
 	$(call def_check,wide wide_eco)
 	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO_RESULTS)/6_final.odb SPARE_MAP=eco_minmax/gate_map.txt
+
+# The 1.5.1 ECO on the same 1.4 layout, its DEF against its recorded hash, and the spare check against its map
+ci-wide-eco2: wide-eco2
+	$(call def_check,wide wide_eco2)
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WIDE_ECO2_RESULTS)/6_final.odb SPARE_MAP=$(WIDE_ECO2_MAP)
+
+ci-wide-eco-lane: wide-eco-lane
 
 ci-ring-unit:
 	tb/unit/ring/run.sh
@@ -1136,7 +1143,8 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4 and the ECO of release 1.5: make signoff SIGNOFF_ARGS=--release for a release
+# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4 and the ECOs of releases 1.5 and 1.5.1: make signoff
+# SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
 	status=0; start=$$(date +%s); \
@@ -1152,7 +1160,8 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory r13-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-eco-signoff || status=1; \
-	echo "signoff: the six releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory wide-eco2-signoff || status=1; \
+	echo "signoff: the seven releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

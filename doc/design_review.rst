@@ -484,14 +484,111 @@ runs are named as in the specification.
      - the ``goals`` check of ``rop_wide_eco``
    * - DR-M6
      - A spare gate on the select's path, with its wire to the nearest free
-       group and back, costs 40 to 72 ps where release 1.4 left 44 to 53 ps,
-       and no cell may be resized or added.
+       group and back, costs 40 to 72 ps by placement estimate, where
+       release 1.4 left 54.5 and 69.2 ps in the alpha channels, and no cell
+       may be resized or added.
      - serious
-     - Not closed in the alpha channels. In six channels the comparison is
-       held at a constant through its early inputs and the select is steered
-       through the XOR gate's other input, so its path passes no spare gate.
-       In the alpha channels the destination's NaN test is as late as the
-       comparison, one AO21 stays on the path, and lane 1 channel 3 misses
-       setup by 14.6 ps, so release 1.5 is not signed off.
-     - run records ``wide_eco_plan`` and ``wide_eco_layout``, the ``slack``
-       check
+     - Not closed in release 1.5. In six channels the comparison is held at
+       a constant through its early inputs and the select is steered through
+       the XOR gate's other input, so its path passes no spare gate. In the
+       alpha channels the destination's NaN test is as late as the
+       comparison, one AO21 stays on the path, and the sign-off finds lane 1
+       channel 3 1.3 ps short (release 1.5's slack scorer said 14.6 ps), so
+       release 1.5 is not signed off. Release 1.5.1 closes it (DR-R2, DR-R3).
+     - run records ``wide_eco_plan``, ``wide_eco_layout`` and
+       ``release_1_5``, the ``slack`` check of ``rop_wide_eco``
+   * - DR-R1
+     - The slack scorer that ranked release 1.5's maps read the changed
+       registers about 13 ps worse than the sign-off's ``slack`` check, so a
+       map could be kept or dropped on a figure that the verdict does not
+       share.
+     - serious
+     - The cause was the flow's final-stage extraction (net capacitance a
+       median 13.7% above the sign-off's) and, on some paths, the router's
+       timer (5.2 ps on a path of release 1.5's run 1). The scorer now times
+       the database copy and extraction of a ``signoff run --only slack`` in
+       the sign-off's timer build, and maps are ranked on routed results.
+     - run record ``wide_eco2_plan`` (agreement within 0.1 ps on the worst
+       ends of 1.4, 1.5 and 1.5 run 1), ``make wide-eco-slacks``
+   * - DR-R2
+     - The mapper gave each channel two whole groups of its own, so nearer
+       single gates and the cells that the change itself leaves without loads
+       were never offered.
+     - moderate
+     - ``scripts/eco_minmax2_map.py`` takes single spare gates from any of
+       the 137 groups, shared with the other channels, and the released NaN
+       test driver, rewired in place. The gate map lists each reused cell
+       with its new pins, and the edit script checks each gate (free spare or
+       released cell) instead of whole groups.
+     - the gate map of release 1.5.1, the spare check against it, with its
+       wrong-reuse bad copy (``make wide-eco2-checks``)
+   * - DR-R3
+     - In the alpha channels "neither NaN" passed two levels and an x1
+       inverter before the comparison's AO21.
+     - serious
+     - The mapper offers the destination's NaN test in both polarities from
+       its x2 driver, its exponent and fraction tests, and one-level forms
+       (NOR2 on the comparison, AO32 that form "input and neither NaN").
+       Lane 1 channel 3 now holds the comparison's last gate through its
+       early inputs from the fraction test, which settles 60 ps before the
+       NaN test, and lane 0 channel 3 passes one NOR2x1.
+     - run record ``wide_eco2_layout``, the ``slack`` check of
+       ``rop_wide_eco2``
+   * - DR-R4
+     - Documents quoted the scorer's 14.6 ps as release 1.5's miss, and the
+       pending rows weighed a scorer figure against a cost.
+     - minor
+     - DR-M6, the specification's ECO section and ``tb/pending`` give the
+       sign-off's figures and name any scorer figure as the scorer's.
+     - review of those files against ``runs/release_1_5.rst``
+   * - DR-R5
+     - The lane unit bench predates release 1.1: no source clamp in its
+       reference or its build, and the old NaN rule, so it never ran on the
+       1.1 or the 1.5 copy.
+     - moderate
+     - ``eco_minmax/lane_bench.patch`` builds the clamp, follows the 1.1
+       clamp and the 1.5 rule in the reference, and reports by group.
+     - ``make wide-eco-lane``: passes on the patched copy and fails on the
+       release 1.4 channel in the NaN minimum and maximum group alone (run
+       record ``wide_eco_lane``)
+   * - DR-F1
+     - The lane bench must run the clamp and both rules, and show that it
+       can fail.
+     - moderate
+     - As DR-R5.
+     - ``make wide-eco-lane``, also in CI
+   * - DR-F2
+     - A map between 0 and 10 ps by the sign-off would pass ``slack`` and
+       still fail the goal, and open rows must not be confused with release
+       1.5's.
+     - minor
+     - ``rop_wide_eco2`` keeps the 0.010 ns setup goal, and any open row of
+       release 1.5.1 is keyed ``rop_wide_eco2``. The trial with a NOR2x1 on
+       lane 1 channel 3 gave +7.1 ps and was not taken.
+     - the ``goals`` check of ``rop_wide_eco2``, run record
+       ``wide_eco2_layout``
+   * - DR-F3
+     - Views could be compared with the wrong release.
+     - minor
+     - ``[[rebuilt]]`` compares release 1.5.1's committed views with their
+       own rebuild. The comparison with release 1.4 is an own check.
+     - the ``rebuilt`` check of ``rop_wide_eco2``, ``make wide-eco2-checks``
+   * - DR-F4
+     - Placement estimates could be read as results.
+     - minor
+     - The plan names its figures as placement estimates with their error
+       against two routed maps, and the maps were ranked on routed results.
+     - run records ``wide_eco2_plan`` and ``wide_eco2_layout``
+   * - DR-F5
+     - A figure could come from the wrong file or tool.
+     - minor
+     - As DR-R4. Every setup figure of release 1.5.1 comes from the
+       ``slack`` check or from the scorer timed as the sign-off times.
+     - run record ``wide_eco2_layout``
+   * - DR-F6
+     - The mapper and the edit script must take single gates from any
+       group.
+     - moderate
+     - As DR-R2. The 1.5.1 map takes gates from groups g060, g061, g062,
+       g066, g067 and g080, beside release 1.5's.
+     - the gate map, the edit log of ``make wide-eco2``

@@ -1,0 +1,77 @@
+Release 1.5.1 layout: three routed maps
+=======================================
+
+The plan (``runs/wide_eco2_plan.rst``, commit ``3d9c942``) ranked the ways of
+mapping the two alpha channels by placement estimate. Three maps were routed
+on the routed release 1.4 database and each was judged by the sign-off's
+``slack`` check and the slack scorer timed as the sign-off times (``make
+wide-eco-slacks``). The six other channels keep release 1.5's gates in all
+three.
+
+================= ================================== ================================ ============
+Map               Lane 0 channel 3                   Lane 1 channel 3                 Routed by
+================= ================================== ================================ ============
+chosen            comparison through NOR2x1          comparison's last gate held by   ``make wide-eco2``
+                                                     two AO32x1, steered in one level
+hold, OR2 test    comparison through NOR2x1          held as above, steered through   scratch variant
+                                                     an OR2x2 test and an AO21x1
+NOR2 in both      comparison through NOR2x1          comparison through NOR2x1        scratch variant
+================= ================================== ================================ ============
+
+Results at SS, in ps. The channel figures are the scorer's, the last two
+columns the ``slack`` check's (``signoff run --only slack``, one run each).
+
+================= ======= ======= ========= ========= ============= ==========
+Map               L0 C3   L1 C3   L0 C3     L1 C3     Setup, worst  Hold (FF)
+                  planned planned routed    routed    of the design
+================= ======= ======= ========= ========= ============= ==========
+chosen            +32.6   +42.4   +31.6     +43.4     +19.8         +6.8
+hold, OR2 test    +32.6   +34.9   +31.6     +39.1     +19.7         +6.8
+NOR2 in both      +32.6   +10.6   +32.0     +7.1      +7.1          +6.5
+release 1.5       +21.7   -1.3    +13.6     -1.3      -1.3          +6.5
+================= ======= ======= ========= ========= ============= ==========
+
+The placement estimate of the remapped channels came within 1 ps of the
+routed figure on the chosen map, and within 4.2 ps on the others. The NOR2x1
+on lane 1 channel 3's comparison costs 47 ps with the wire to its group, 8 um
+away, and back, against 54.5 ps that release 1.4 left, so that map passes the
+``slack`` check but misses the 10 ps goal. In the chosen map the comparison
+drives the XOR gate as in release 1.4, and the channel keeps 43.4 ps.
+
+The worst end of the design is then no longer in a changed channel: lane 1's
+``u_saturate2.g_gate[0].slice_q[16]``, at +19.8 ps against +22.7 ps in release
+1.4. Its data path arrives within 0.4 ps of release 1.4's, and its setup time
+grows from 22.3 to 24.9 ps with the slew at its D pin. The path's last gate,
+OAI21x1 ``_139129_``, also reads ``_056686_`` (lane 1 channel 3's "source not
+NaN"), which the edit loads with five spare inputs in groups g067 and g080, and
+the timer carries the worst slew into the pin from every arc, so the register
+sees the slower edge.
+
+The chosen map
+--------------
+
+``make wide-eco2`` on commit ``3d9c942`` (8 threads) regenerated the gate map
+from the rebuilt 1.4 layout, equal to ``eco_minmax/gate_map_1_5_1.txt``, and
+ran the edit, the held-net route and the final stage in 109 s:
+
+::
+
+   eco: _129924_ reused in place
+   eco: 150 nets touched, 58 of them new
+   eco: layers of the touched nets' present wiring: M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+   eco route: 92993 nets held as special wiring, 1669465 shapes
+   eco route: detailed route call 1 leaves 0 violations
+
+A second run from an empty stage wrote the same DEF (SHA-256
+6fc5e1c9..., now the line ``wide_eco2`` of ``runs/def_hashes.sha256``). With
+the edit script changed for single gates and reused cells, ``make wide-eco``
+still writes release 1.5's DEF (179f7e85...).
+
+The spare check against the new map passes: 59 used spares and the reused
+AND2x2 ``_129924_`` wired as the map names, 119 groups left whole, every
+register within 35.3 um of a whole group (29.9 um after release 1.5, 15.9 um
+in release 1.4). On a copy with ``_129924_/A`` moved to another net it fails
+with "1 reused cell pins differ from the gate map".
+
+Not run on the two scratch maps: power, views, the whole sign-off and the own
+checks. Their databases are not kept.
