@@ -149,3 +149,28 @@ rop_wide_eco,setup_slack_ns,-0.001297
 rop_wide_eco,synth_cells,77234
 rop_wide_eco,timed_endpoints,73308
 rop_wide_eco,wire_length_um,558462
+rop_wide_eco2,bench_backpressure_blends_per_clock,2
+rop_wide_eco2,bench_blends_per_clock,2
+rop_wide_eco2,bench_cycles,4625
+rop_wide_eco2,bench_draw_switch_clocks,2
+rop_wide_eco2,bench_draw_switch_worst_clocks,2
+rop_wide_eco2,bench_fill_stream_blends_per_clock,2
+rop_wide_eco2,bench_fill_wait_worst_clocks,2
+rop_wide_eco2,bench_one_bank_blends_per_clock,2
+rop_wide_eco2,bench_partial_blends_per_clock,0.5
+rop_wide_eco2,bench_read_to_write_worst_clocks,13
+rop_wide_eco2,bench_window_end_ns,3676.3
+rop_wide_eco2,bench_window_start_ns,1191.7
+rop_wide_eco2,cell_area_um2,13546
+rop_wide_eco2,core_area_um2,39475.4
+rop_wide_eco2,die_area_um2,41246
+rop_wide_eco2,excepted_endpoints,3472
+rop_wide_eco2,exceptions,14
+rop_wide_eco2,hold_slack_ns,0.006801
+rop_wide_eco2,max_delays_ns,0.888
+rop_wide_eco2,period_ns,0.888
+rop_wide_eco2,power_mw,69.4796
+rop_wide_eco2,setup_slack_ns,0.019807
+rop_wide_eco2,synth_cells,77234
+rop_wide_eco2,timed_endpoints,73308
+rop_wide_eco2,wire_length_um,558606
