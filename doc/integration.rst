@@ -582,6 +582,57 @@ The power figures come from ``make wide-power`` and the clock and IR figures
 from the whole sign-off of ``signoff/rop_wide.toml`` on the wide layout
 (``runs/wide_layout.rst``).
 
+Release 1.5.1, minimum and maximum
+----------------------------------
+
+Release 1.5.1 gives the chip release 1.5's rule for minimum and maximum with
+a new metal set on the same release 1.4 base layers, and is signed off
+(``SIGNOFF PASS rop_wide_eco2``). It replaces release 1.5, whose metal was
+never taken further. Every cell keeps its master, place and orientation, and
+one cell of release 1.4, AND2x2 ``_129924_``, is rewired in place as a gate of
+the change. ``make wide-eco2`` rebuilds it and ``make wide-eco2-views`` writes
+its views. The LEF abstract, both timing models, the spare listing and the
+mask list are kept in ``views/wide_eco2``.
+
+=============================== ==============================================
+Item                            Release 1.5.1 against release 1.4
+=============================== ==============================================
+Pins and abstract               the same 1,145 pins and shapes, as release 1.5
+Changed masks                   M1 to M6 and V1 to V5; base layers, V6, M7,
+                                V7, M8, V8 and M9 unchanged
+Cells                           none added, removed, moved or resized; one
+                                rewired in place
+Nets rerouted                   150 (92 existing, 58 new), no other net moved
+Spare cells                     59 gates used in 18 groups (29 AO21x1,
+                                14 OR2x2, 12 NOR2x1, 4 AO32x1); 119 groups
+                                whole, 626 gates and 137 flops unused
+Setup at SS                     +19.8 ps (+22.7 ps), lane 1
+                                ``u_saturate2``; changed channels +31.6 ps
+                                and up
+Hold at FF                      +6.8 ps (+6.8 ps)
+Timing models                   minimum period of ``clk`` 875.4 ps at SS
+                                (872.4 ps); every table within 4.4 ps at SS
+                                and 1.8 ps at FF
+Standard-cell power, full load  35.36 mW at SS (35.36 mW), 43.99 mW at TT
+                                (43.98 mW)
+Standard-cell power, idle       1.95 mW at SS (1.95 mW)
+Power at TT, workload, total    69.48 mW (69.47 mW)
+Static IR drop                  1.83% (1.83%)
+Wire length                     558,606 um (557,149 um)
+Read issue to write             13 clocks
+=============================== ==============================================
+
+The groups left whole keep every register within 35.3 um of a group
+(release 1.4: 15.9 um, release 1.5: 29.9 um), since the change took gates
+from six groups next to the alpha channels as well as release 1.5's twelve.
+A later fix in those channels would take a farther group. The port budgets,
+clock insertion and every port path are those of release 1.4.
+
+The sign-off figures come from the whole sign-off of
+``signoff/rop_wide_eco2.toml`` on the layout of ``make wide-eco2`` (run
+record ``wide_eco2_layout``), the power figures from ``make wide-eco2-power``,
+and the view comparison from ``make wide-eco2-checks``.
+
 Release 1.5, minimum and maximum
 --------------------------------
 

@@ -10,10 +10,51 @@ leakage, behind the same pins. Release 1.3 closes the release 1.1 function at
 833 ps as a drop-in for the 1.2 layout. Release 1.4 puts the release 1.1
 function at 888 ps into a wide slot with new edges and spare cells. Release
 1.5 changes the NaN rule of minimum and maximum by a metal-only ECO from
-those spares, and is not signed off. Every release run rebuilt its layout
+those spares, and is not signed off. Release 1.5.1 makes the same change with
+a new metal map on the same base layers. Every release run rebuilt its layout
 from a clean clone and judged it again, and its record in ``runs/`` gives the
-reports' lines. The figures of all six releases side by side are in the
-README.
+reports' lines. The README gives the figures of releases 1.4 to 1.5.1 side by
+side, and the last section below those of releases 1.0 to 1.3.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 is release 1.5's function, the patched copy under
+``build/wide_eco/src``, with a new metal map on the routed release 1.4
+database. Its configuration is ``signoff/rop_wide_eco2.toml``, which takes
+release 1.5's design, synthesis, modes, port budgets, crossings, power table
+and five faults, a ``[frozen]`` table against the 1.4 DEF and goals from the
+plan's estimates (``runs/wide_eco2_plan.rst``). You build it with ``make
+wide-eco2``.
+
+Release 1.5's review found that its slack scorer read the changed registers
+about 13 ps worse than the sign-off, because it took the flow's own
+extraction and, on some paths, the router's timer. The scorer now times the
+database copy and extraction of a ``signoff run --only slack`` in the
+sign-off's timer build and agrees with the ``slack`` check within 0.1 ps on
+the worst ends of releases 1.4, 1.5 and 1.5's run 1. With it, release 1.5
+kept 39.7 to 106.6 ps in six channels and +13.6 and -1.3 ps in the alpha
+channels. The six keep release 1.5's gates, and the alpha channels were
+mapped again by ``scripts/eco_minmax2_map.py`` from single spare gates of
+any group and the cell that the change releases. Three routed maps were
+ranked by the ``slack`` check (``runs/wide_eco2_layout.rst``). The chosen one
+holds lane 1 channel 3's comparison at 0 through two early inputs of its last
+gate, from the destination's fraction test, and puts one NOR2x1 on lane 0
+channel 3's comparison. It uses 59 spare gates and reuses AND2x2
+``_129924_``, and the changed channels keep +31.6 ps (lane 0 channel 3) and
++43.4 ps (lane 1 channel 3).
+
+The whole sign-off of the layout in the working tree, with ``--record``,
+gave ``SIGNOFF PASS rop_wide_eco2: 31 passed; not applicable: antenna,
+levels, record``. Setup is +19.8 ps at SS (lane 1 ``u_saturate2``), hold
++6.8 ps at FF, 150 nets were rerouted (goal 300), no cell was added, removed,
+moved or resized, and power (69.48 mW), drop (1.83%) and wire (558,606 um)
+are within their goals. The frozen check found ports, pins, outline, clock
+tree, placement, base layers and V6 to M9 unchanged, and the five faults of
+the changed select each failed the bench. ``make wide-eco2-checks`` passed,
+with its spare check also failing on a copy with the reused cell's input on
+the wrong net. The lane unit bench now runs on the release 1.5 copy (``make
+wide-eco-lane``, ``runs/wide_eco_lane.rst``).
 
 Release 1.5
 -----------
@@ -348,3 +389,39 @@ project's own checks and power runs passed on the same layout
 (``runs/release_1_0.rst``). Release 1.1 adds its ECO beside the release 1.0
 sources and scripts, which stay as they were, so ``make`` still rebuilds the
 1.0 database and ``signoff/rop.toml`` still judges it.
+
+Targets and results of releases 1.0 to 1.3
+------------------------------------------
+
+These columns stood in the README's table of targets until release 1.5.1,
+whose column took their place there. The Run row names the run and record of
+each release's figures, and the Source column the check within that run.
+
+.. csv-table::
+   :header: "Target", "Required", "Release 1.0", "Release 1.1", "Release 1.2", "Release 1.3", "Source"
+   :widths: 14, 12, 15, 15, 15, 15, 10
+
+   "Run", "", "third whole sign-off, layout of ``407de1c`` (``runs/signoff_third.rst``), power ratios from ``make power`` on it (``runs/power_third.rst``)", "ECO sign-off, layout of ``70b3388`` (``runs/eco_clamp.rst``)", "whole sign-off of the third layout at ``3c4a3ed``, ``make r12-checks`` and ``make r12-power`` (``runs/recovery_layout.rst``)", "whole sign-off of the third layout, flow of ``8ba4f83``, figures in ``runs/signoff.csv`` at ``a4b3bd1``, ``make r13-checks`` and ``make r13-power`` (``runs/speed_grade_layout.rst``)", ""
+   "Clock, functional mode", "888 ps at SS, 5% OCV (1.3: 833 ps)", "setup slack +24.7 ps", "+24.7 ps", "setup slack +21.7 ps", "833 ps: setup slack +17.5 ps", "sign-offs"
+   "Hold at SS and FF", ">= 0", "+11.6 ps (FF), +30.5 ps (SS)", "+11.6 ps (FF), +30.5 ps (SS)", "+4.1 ps (FF), +22.4 ps (SS)", "+8.9 ps (FF), +31.0 ps (SS)", "sign-offs"
+   "Scan shift mode, 10 ns", ">= 0", "setup +145 ps, hold +11.6 ps", "setup +144.6 ps, hold +11.6 ps", "setup +117.4 ps, hold +4.1 ps", "setup +183.5 ps, hold +8.9 ps", "sign-offs"
+   "Clock uncertainty", "27 ps setup, 8 ps hold", "in the constraints, sdc check passes", "the same", "the same", "the same", "sign-offs"
+   "Port budgets", "quad 470 ps, fill and drain 330 ps, ring 1.6 ns", "met, port skew 25.1 ps", "met, port skew 25.1 ps", "met, port skew 16.7 ps", "met at 833 ps, port skew 12.7 ps", "sign-offs"
+   "Blends a clock, full load", "2.0", "2.0", "2.0", "2.0", "2.0", "sign-offs (bench)"
+   "Blends a clock, one bank / backpressure", "2.0", "2.0 / 2.0", "2.0 / 2.0", "2.0 / 2.0", "2.0 / 2.0", "sign-offs (bench)"
+   "Blends a clock, one fill per quad", "2.0", "2.0", "2.0", "2.0", "2.0", "sign-offs (bench)"
+   "Read issue to write", "at most 14 clocks (1.1: at most 13)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "13 clocks (ports)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "sign-offs (bench), read_to_write, make r12-checks, r13-checks, wide-checks, wide-eco-checks"
+   "Static IR drop", "3% per rail", "2.55%", "2.56%", "2.31%", "2.24% (goal 2.55%)", "sign-offs"
+   "Idle power / full load, SS", "15%", "6.9% (TT 4.8%)", "7.0% (TT 4.8%)", "6.5% (TT 5.1%)", "6.0% (TT 4.5%)", "third power, ECO power, 1.2 sign-off (recovery_layout), make r13-power, wide-power, wide-eco-power"
+   "Partial load / full load, SS", "40%", "30.3% (TT 29.0%)", "30.3% (TT 29.0%)", "30.0% (TT 29.2%)", "29.6% (TT 28.7%)", "third power, ECO power, 1.2 sign-off (recovery_layout), make r13-power, wide-power, wide-eco-power"
+   "Flops behind clock gates", "90%", "98.9%", "98.9%", "98.9%", "98.9%", "own checks"
+   "SLVT share of cells", "32%", "8.2%", "8.6%", "2.5%", "3.2%", "own checks"
+   "Starting utilization, aspect", "54%, 1.5:1 tall", "54.0%, 1.500", "the same outline", "the same outline", "54.4% in the same outline", "own checks"
+   "Outline", "fixed at RTL freeze", "die 41,232.6 um2", "die 41,232.6 um2, frozen check", "die 41,232.6 um2", "die 41,232.6 um2", "sign-offs (goal)"
+   "Keep-out, pin edges, macro orientations", "as specified", "met, also in the LEF abstract", "met, pins unchanged", "met, pins as in 1.0 and 1.1", "met, pins as in 1.0 to 1.2", "own checks"
+   "Signal layers", "M1 to M7, M8 and M9 power only", "met", "met", "met", "met", "sign-offs"
+   "DRC, LVS", "no error", "0, pass", "0, pass", "0, pass", "0, pass", "sign-offs"
+   "Scan", "full scan, chains of one clock", "17,497 flops on 8 chains, flush passes", "the same chains, flush passes", "17,497 flops on 8 chains, flush passes", "17,497 flops on 8 chains, flush passes", "own checks"
+   "Coverage, lines and branches", "90%", "99.4%, 98.4%", "99.4%, 98.5%", "99.4%, 98.5%", "99.4%, 98.5%", "sign-offs"
+   "Mutants, all and control", "85%, 70%", "100%, 100%", "100%, 100%", "100%, 100%", "100%, 100%", "sign-offs"
+   "Cells", "about 50,000 planned", "76,845 after synthesis, 90,303 placed", "90,980 placed (77,301 in a synthesis of the patched RTL)", "84,928 placed (77,301 after synthesis)", "86,509 placed (78,669 after synthesis)", "sign-offs"

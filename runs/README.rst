@@ -79,3 +79,8 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI of 1.5", "afa7d64", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 858 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
    "CI after release 1.5", "056b0f3", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 928 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
    "CI of the last records", "ca9bdcf", ".ci/run from a fresh clone, empty home, 13 of 13 stages in 870 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5.rst"
+   "1.5.1 scorer and plan", "3d9c942", "slack scorer against the slack check on 1.4, 1.5 and 1.5 run 1 routed again (-4.8 ps); plan-mode placement estimates of seven ways", "+32.6 and +42.4 (estimate, alpha channels)", "n/a", "n/a", "n/a", "n/a", "59 spare gates and 1 reused cell planned", "wide_eco2_plan.rst"
+   "1.5.1 routed maps", "3d9c942", "GDS, three maps, slack check each: +19.8, +19.7, +7.1 ps", "+19.8 (chosen)", "0", "+6.8 (FF)", "n/a", "0", "0 cells added", "wide_eco2_layout.rst"
+   "1.5.1 ECO", "3d9c942", "GDS, chosen map, DEF repeated byte for byte", "+19.8", "0", "+6.8 (FF)", "n/a", "0", "0 cells added, 1 rewired", "wide_eco2_layout.rst"
+   "lane unit bench, 1.5", "4160b4c", "patched copy PASS, 1.4 channel FAIL in the NaN group alone", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "wide_eco_lane.rst"
+   "1.5.1 whole sign-off", "ddbd062", "whole sign-off with --record, PASS (31 passed)", "+19.8", "0", "+6.8 (FF)", "n/a", "0", "cells 13,546 um2", "wide_eco2_layout.rst"

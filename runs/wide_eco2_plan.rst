@@ -92,20 +92,18 @@ session. The plan takes the corrected scorer's routed 1.4 slack plus that
 change, and is a placement estimate. Its error against the corrected scorer
 on two routed maps of release 1.5, in ps:
 
-======= ========== ======== =========== ======= ======== =========== =======
-Channel Routed 1.4 Run 1                         Final map
-------- ---------- ------------------------------ ------------------------------
-\       corrected  planned  corrected   error   planned  corrected   error
-======= ========== ======== =========== ======= ======== =========== =======
-L0 C0   84.8       16.0     12.6        +3.4    83.1     62.6        +20.5
-L0 C1   64.4       -9.3     -4.8        -4.5    54.3     39.7        +14.6
-L0 C2   81.0       29.4     22.4        +7.0    80.5     79.0        +1.5
-L0 C3   69.2       21.7     13.7        +8.0    21.7     13.6        +8.1
-L1 C0   107.9      51.1     48.9        +2.2    107.7    106.6       +1.1
-L1 C1   82.9       28.5     32.1        -3.6    82.6     82.8        -0.2
-L1 C2   90.9       40.1     37.1        +3.0    91.9     90.1        +1.8
-L1 C3   54.5       -8.2     -4.8        -3.4    -1.3     -1.3        0.0
-======= ========== ======== =========== ======= ======== =========== =======
+======= ========== ============= ============ ===== ============= ============ =====
+Channel Routed 1.4 Run 1 planned Run 1 routed Error Final planned Final routed Error
+======= ========== ============= ============ ===== ============= ============ =====
+L0 C0   84.8       16.0          12.6         +3.4  83.1          62.6         +20.5
+L0 C1   64.4       -9.3          -4.8         -4.5  54.3          39.7         +14.6
+L0 C2   81.0       29.4          22.4         +7.0  80.5          79.0         +1.5
+L0 C3   69.2       21.7          13.7         +8.0  21.7          13.6         +8.1
+L1 C0   107.9      51.1          48.9         +2.2  107.7         106.6        +1.1
+L1 C1   82.9       28.5          32.1         -3.6  82.6          82.8         -0.2
+L1 C2   90.9       40.1          37.1         +3.0  91.9          90.1         +1.8
+L1 C3   54.5       -8.2          -4.8         -3.4  -1.3          -1.3         0.0
+======= ========== ============= ============ ===== ============= ============ =====
 
 Where the gates sit next to the cells they join, the estimate lands within
 8 ps. It is optimistic by 15 to 21 ps in the final map's lane 0 channels 0
@@ -171,25 +169,25 @@ the XOR gate's other input gets ``d | ~(b | s)``.
 Gates of the two remapped channels (distances from the XOR gate and from the
 old NaN test driver, um):
 
-======= ======================== ============ ======================================== ===== =====
-Channel Cell                     Master       Function                                 XOR   NaN
-======= ======================== ============ ======================================== ===== =====
-L0 C3   ``spare_g061_nor2_1``    NOR2x1       comparison nor "either"                  4.16  2.27
-L0 C3   ``spare_g061_or2_1``     OR2x2        "either" = s or d                        3.83  2.59
-L0 C3   ``spare_g061_ao21_2``    AO21x1       other input d or P                       4.91  2.27
-L0 C3   ``spare_g061_ao21_1``    AO21x1       NaN test root "both" = s and d           5.24  2.59
-L0 C3   ``spare_g062_nor2_1``    NOR2x1       P = not (b or s)                         16.25 17.28
-L0 C3   ``spare_g060_ao21_2``    AO21x1       s = exponent and fraction tests          19.93 17.28
-L1 C3   ``spare_g067_ao32_1``    AO32x1       ``_041885_`` held: g and ~s and ~d      8.80  11.99
-L1 C3   ``spare_g080_ao32_1``    AO32x1       ``net3160`` held: g and ~s and ~d       13.12 14.69
-L1 C3   ``_129924_`` (reused)    AND2x2       ``_041885_`` and ~s                      9.99  0.00
-L1 C3   ``spare_g067_ao21_1``    AO21x1       ``net3160`` and ~s                       8.15  12.64
-L1 C3   ``spare_g080_ao21_1``    AO21x1       other input (b and ~d_m) or W            12.47 15.34
-L1 C3   ``spare_g067_ao21_2``    AO21x1       W = s or (b and ~d_e)                    8.48  12.31
-L1 C3   ``spare_g067_nor2_1``    NOR2x1       s = not ~s                               9.23  11.56
-L1 C3   ``spare_g066_nor2_1``    NOR2x1       ~d_e                                     16.52 26.51
-L1 C3   ``spare_g067_or2_1``     OR2x2        NaN test root "not both"                 9.56  11.23
-======= ======================== ============ ======================================== ===== =====
+======= ===================== ====== ========================================= ===== =====
+Channel Cell                  Master Function                                  XOR   NaN
+======= ===================== ====== ========================================= ===== =====
+L0 C3   ``spare_g061_nor2_1`` NOR2x1 comparison nor "either"                   4.16  2.27
+L0 C3   ``spare_g061_or2_1``  OR2x2  "either" = s or d                         3.83  2.59
+L0 C3   ``spare_g061_ao21_2`` AO21x1 other input d or P                        4.91  2.27
+L0 C3   ``spare_g061_ao21_1`` AO21x1 NaN test root "both" = s and d            5.24  2.59
+L0 C3   ``spare_g062_nor2_1`` NOR2x1 P = not (b or s)                          16.25 17.28
+L0 C3   ``spare_g060_ao21_2`` AO21x1 s = exponent and fraction tests           19.93 17.28
+L1 C3   ``spare_g067_ao32_1`` AO32x1 ``_041885_`` held: g and ~s and ~d      8 .80   11.99
+L1 C3   ``spare_g080_ao32_1`` AO32x1 ``net3160`` held: g and ~s and ~d       1 3.12  14.69
+L1 C3   ``_129924_`` (reused) AND2x2 ``_041885_`` and ~s                       9.99  0.00
+L1 C3   ``spare_g067_ao21_1`` AO21x1 ``net3160`` and ~s                        8.15  12.64
+L1 C3   ``spare_g080_ao21_1`` AO21x1 other input (b and ~d_m) or W             12.47 15.34
+L1 C3   ``spare_g067_ao21_2`` AO21x1 W = s or (b and ~d_e)                     8.48  12.31
+L1 C3   ``spare_g067_nor2_1`` NOR2x1 s = not ~s                                9.23  11.56
+L1 C3   ``spare_g066_nor2_1`` NOR2x1 ~d_e                                      16.52 26.51
+L1 C3   ``spare_g067_or2_1``  OR2x2  NaN test root "not both"                  9.56  11.23
+======= ===================== ====== ========================================= ===== =====
 
 With the kept channels' 45 gates the map uses 59 spare gates (29 AO21x1,
 14 OR2x2, 12 NOR2x1, 4 AO32x1) and reuses one cell (AND2x2). Release 1.5's

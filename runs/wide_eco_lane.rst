@@ -25,15 +25,15 @@ out (the release 1.4 channel), which must fail in the NaN group and nowhere
 else. Run of 2026-12-21 on commit ``4160b4c`` plus the target (3,000 random
 pixels, 200,222 vectors):
 
-============================== ======================= =======================
-Group                          Release 1.5 copy        Release 1.4 channel
-============================== ======================= =======================
-NaN minimum and maximum        6,353 checked, 0 failed 6,353 checked, 6,240 failed
-source clamp                   37,560 checked, 0 failed 37,560 checked, 0 failed
-minimum and maximum            3,793 checked, 0 failed 3,793 checked, 0 failed
-the other 12 groups            0 failed                0 failed
-verdict                        PASS                    FAIL, 6,240 of 222,558 cycles
-============================== ======================= =======================
+======================= ======================== =============================
+Group                   Release 1.5 copy         Release 1.4 channel
+======================= ======================== =============================
+NaN minimum and maximum 6,353 checked, 0 failed  6,353 checked, 6,240 failed
+source clamp            37,560 checked, 0 failed 37,560 checked, 0 failed
+minimum and maximum     3,793 checked, 0 failed  3,793 checked, 0 failed
+the other 12 groups     0 failed                 0 failed
+verdict                 PASS                     FAIL, 6,240 of 222,558 cycles
+======================= ======================== =============================
 
 The 113 vectors of the NaN group that pass on the release 1.4 channel have two
 NaNs, no NaN in the written channel, or that channel masked. A copy whose clamp
