@@ -952,7 +952,11 @@ group and from the cell that the change releases, by
 The placement estimate plans lane 0 channel 3 at +32.6 ps and lane 1
 channel 3 at +42.4 ps. Maps are ranked on routed results, and the run record
 ``wide_eco2_plan`` gives the gates, their distances, the estimate's error
-and the corrected slack scorer.
+and the corrected slack scorer. Routed, the two channels keep +31.6 and
++43.4 ps, and the design's worst setup is +19.8 ps on an unchanged path of
+lane 1 (run record ``wide_eco2_layout``). The map uses 59 spare gates and
+rewires one released cell, and touches 150 nets on the same layers as
+release 1.5.
 
 Power workloads and targets
 ---------------------------
