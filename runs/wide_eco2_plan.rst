@@ -50,9 +50,10 @@ parasitics.
 The timer difference is larger elsewhere. Release 1.5's run 1 map was routed
 again with the present scripts for this comparison (scratch variant; its
 sign-off ``slack`` check gives -4.76 ps). At lane 0 channel 1
-(``slice_q[47]``) the router's timer takes a path through OA332x1
-``_093192_`` at 74.3 ps that the sign-off's timer gives 42.0 ps, and reads
--10.0 ps where the sign-off's timer, on the same files, reads -4.75 ps.
+(``slice_q[47]``) the router's timer finds its worst path through one input
+of OA332x1 ``_093192_`` with 74.3 ps on that arc, the sign-off's timer its
+worst through another input with 42.0 ps, and the two read -10.0 and
+-4.75 ps on the same files.
 
 The scorer is therefore changed in two ways. ``make wide-eco-slacks`` first
 runs ``signoff run CONFIG --only slack`` into a folder of its own (about 6
