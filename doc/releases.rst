@@ -56,6 +56,14 @@ with its spare check also failing on a copy with the reused cell's input on
 the wrong net. The lane unit bench now runs on the release 1.5 copy (``make
 wide-eco-lane``, ``runs/wide_eco_lane.rst``).
 
+Release 1.5.1 (tag ``v1.5.1``) is signed off. ``make release-1-5-1`` ran from
+a clean clone of ``ddbd062`` beside the locked files in 3,678 s, rebuilt
+releases 1.0 to 1.5 to their DEF hashes, made the new ECO's DEF to its own,
+and gave ``SIGNOFF PASS rop_wide_eco2: 32 passed; not applicable: antenna,
+levels`` with the lock, rebuilt and record checks passing, and every own
+check passed (``runs/release_1_5_1.rst``). The commits after ``ddbd062`` add
+only documents and records.
+
 Release 1.5
 -----------
 
