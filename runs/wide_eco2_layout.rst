@@ -75,3 +75,22 @@ with "1 reused cell pins differ from the gate map".
 
 Not run on the two scratch maps: power, views, the whole sign-off and the own
 checks. Their databases are not kept.
+
+Sign-off of the chosen map
+--------------------------
+
+The whole sign-off of ``signoff/rop_wide_eco2.toml`` on this layout in the
+working tree, with ``--record``, wrote the configuration's rows of
+``runs/signoff.csv`` (commit ``ddbd062``):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 364 s
+    PASS  frozen       13 of 13 items passed, 438 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 122 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rop_wide_eco2: 31 passed; not applicable: antenna, levels, record
+
+``make wide-eco2-checks`` then passed on the same layout, and the release run
+judged it again from a clean clone (``runs/release_1_5_1.rst``).
