@@ -118,3 +118,8 @@ cores 8 to 14 beside the release run: ``ci: 15 of 15 stages passed`` in
 (pass) and on the release 1.4 channel (fails in the NaN group alone), and the
 release 1.5.1 ECO, its DEF OK against its hash and the spare check passing
 against its gate map.
+
+After the records landed, ``.ci/run`` passed again from a fresh clone of
+``a1cf3b7`` with an empty home on the default cores: ``ci: 15 of 15 stages
+passed`` in 844 s, with the DEFs of releases 1.4, 1.5 and 1.5.1 OK. The
+commits after ``ddbd062`` add documents and records only.
