@@ -27,7 +27,7 @@ and five faults, a ``[frozen]`` table against the 1.4 DEF and goals from the
 plan's estimates (``runs/wide_eco2_plan.rst``). You build it with ``make
 wide-eco2``.
 
-Release 1.5's review found that its slack scorer read the changed registers
+Release 1.5's slack scorer was found to read the changed registers
 about 13 ps worse than the sign-off, because it took the flow's own
 extraction and, on some paths, the router's timer. The scorer now times the
 database copy and extraction of a ``signoff run --only slack`` in the
