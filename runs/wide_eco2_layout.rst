@@ -47,6 +47,43 @@ NaN"), which the edit loads with five spare inputs in groups g067 and g080, and
 the timer carries the worst slew into the pin from every arc, so the register
 sees the slower edge.
 
+Ways estimated and not routed
+-----------------------------
+
+Before the three routes, the edit's plan mode estimated these maps of the
+two alpha channels (``ECO_PLAN=1``, nothing written; planned slack in ps, the
+corrected scorer's routed 1.4 slack plus the estimated change). The plan's
+table lists the deciding ones; the rest are here because they were tried and
+dropped.
+
+============================================================ ======= =======
+Way (lane 0 channel 3; lane 1 channel 3)                      L0 C3   L1 C3
+============================================================ ======= =======
+as release 1.5; A' = A or "either", steer d or (b and ~s)    +21.7   -0.8
+as release 1.5; A' = A and N, steer s or (b and ~d)          +21.7   -1.0
+A' = A or "either", steer s or (b and ~d); A' = A nor        +26.3   +10.6
+"either"
+hold at 0 through ``_045691_``; hold, steer through an OR2   +21.6   +34.9
+test
+hold at 0, steer from the fraction tests; hold at 1 (AO21    -25.3   +14.1
+forms), steer from the fraction tests
+NOR2; hold by two AO32, steer through ~d (INVx1)             +32.6   -19.5
+NOR2; hold by two AND2 with "neither", steer through ~d      +32.6   +1.0
+NOR2; hold by two AO32, steer in one AO21 level, no reuse    +32.6   +37.1
+NOR2; as above with the released AND2x2 reused (chosen)      +32.6   +42.4
+============================================================ ======= =======
+
+The steer through ``~d`` loses because the inverted NaN test comes from an
+INVx1 at 762 ps. The steer through an OR2 test puts a second gate (72.6 ps)
+behind the fraction test's AND5x1, whose new long wires give it a 133 ps
+slew, and the one-level AO21 form drops that gate. Reusing ``_129924_`` for ``_041885_ & ~s`` moved that gate off
+the spare group and gave 5.3 ps by the estimate.
+
+A ``signoff run --only parasitics`` was also tried as the scorer's source of
+parasitics. Its SPEF was ready in 50 s, but the check's own timing kept it
+running 7 min 27 s, longer than ``--only slack`` (about 6 minutes), which
+gives the same SPEF with the verdict, so the scorer uses the latter.
+
 The chosen map
 --------------
 
