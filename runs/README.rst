@@ -87,3 +87,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "release 1.5.1", "ddbd062", "clean clone beside the lock copy, make release-1-5-1, SIGNOFF PASS (32 passed), 7 DEFs OK, 3,678 s", "+19.8", "0", "+6.8 (FF)", "n/a", "0", "cells 13,546 um2", "release_1_5_1.rst"
    "CI of 1.5.1", "ddbd062", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 1,168 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
    "CI after release 1.5.1", "a1cf3b7", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 844 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
+   "CI of the 1.5.1 records", "bf22ff4", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 841 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"

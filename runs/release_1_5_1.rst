@@ -123,3 +123,6 @@ After the records landed, ``.ci/run`` passed again from a fresh clone of
 ``a1cf3b7`` with an empty home on the default cores: ``ci: 15 of 15 stages
 passed`` in 844 s, with the DEFs of releases 1.4, 1.5 and 1.5.1 OK. The
 commits after ``ddbd062`` add documents and records only.
+
+A last ``.ci/run`` from a fresh clone of ``bf22ff4``, with an empty home on
+the default cores, passed 15 of 15 stages in 841 s with the DEFs OK.
