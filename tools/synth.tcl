@@ -13,7 +13,8 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
   }
 }
-foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+set macros [expr {[info exists ::env(SYNTH_MACROS)] ? $::env(SYNTH_MACROS) : "fakeram_256x128 fakeram7_64x256 fakeregfile_64x64"}]
+foreach macro $macros {
   read_liberty $lib_dir/$macro.lib
 }
 
