@@ -1214,3 +1214,4 @@ lane-counts:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(STAMPS)
+include deep/deep.mk
