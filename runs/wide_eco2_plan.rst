@@ -179,8 +179,8 @@ L0 C3   ``spare_g061_ao21_2`` AO21x1 other input d or P                        4
 L0 C3   ``spare_g061_ao21_1`` AO21x1 NaN test root "both" = s and d            5.24  2.59
 L0 C3   ``spare_g062_nor2_1`` NOR2x1 P = not (b or s)                          16.25 17.28
 L0 C3   ``spare_g060_ao21_2`` AO21x1 s = exponent and fraction tests           19.93 17.28
-L1 C3   ``spare_g067_ao32_1`` AO32x1 ``_041885_`` held: g and ~s and ~d      8 .80   11.99
-L1 C3   ``spare_g080_ao32_1`` AO32x1 ``net3160`` held: g and ~s and ~d       1 3.12  14.69
+L1 C3   ``spare_g067_ao32_1`` AO32x1 ``_041885_`` held: g and ~s and ~d        8.80  11.99
+L1 C3   ``spare_g080_ao32_1`` AO32x1 ``net3160`` held: g and ~s and ~d         13.12 14.69
 L1 C3   ``_129924_`` (reused) AND2x2 ``_041885_`` and ~s                       9.99  0.00
 L1 C3   ``spare_g067_ao21_1`` AO21x1 ``net3160`` and ~s                        8.15  12.64
 L1 C3   ``spare_g080_ao21_1`` AO21x1 other input (b and ~d_m) or W             12.47 15.34
