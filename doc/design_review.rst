@@ -592,3 +592,53 @@ runs are named as in the specification.
      - As DR-R2. The 1.5.1 map takes gates from groups g060, g061, g062,
        g066, g067 and g080, beside release 1.5's.
      - the gate map, the edit log of ``make wide-eco2``
+   * - DR-Q1
+     - A thirteenth bench run for the held queue: the sign-off takes twelve
+       at most and release 1.5's design lists twelve, so the design check
+       would fail before any simulation.
+     - moderate
+     - The held-queue sequence goes into the ``draws`` run and the
+       full-queue resets into ``resets``. ``deep/design.json`` lists the
+       same twelve runs.
+     - the ``design`` and ``bench`` checks of ``rop_deep``
+   * - DR-Q2
+     - A held-quads goal that a short queue passes: the input buffer's two
+       entries make a correct design report 258 and a queue full one entry
+       early 257, above the locked floor of 256.
+     - moderate
+     - The interface document gives 258, the testbench fails on any other
+       count, and ``rop_deep.toml`` sets 258 as minimum and maximum.
+     - the ``deep_full_early`` fault of ``rop_deep``, the ``goals`` check
+   * - DR-Q3
+     - The header fetch ran in odd cycles beside the queue's writes, which a
+       single-port buffer cannot serve, and moving it could change the
+       latency from handshake to issue that the fill cases assume.
+     - major
+     - The header buffer is read ahead in even cycles into a next register
+       in front of the head register, which keeps the issue at 6 or 7
+       clocks after the handshake. The specification's header read-ahead
+       section gives the cycles. The fill cases need no change.
+     - the ``fills`` run and the ``deep_read_ahead_odd`` fault of
+       ``rop_deep``
+   * - DR-Q4
+     - A burst at one quad a clock: the queue is written in odd cycles only,
+       so ``quad_ready`` falls every other cycle from the third quad on at
+       any depth.
+     - minor
+     - The interface and integration documents give the port's rate, and
+       the testbench offers the held burst at one quad every two clocks.
+     - the ``draws`` run of ``rop_deep``
+   * - DR-Q5
+     - Pins from release 1.0's die: ``flow/config_1_2.mk`` places every pin
+       at release 1.0's coordinates, inside the derivative's larger die.
+     - minor
+     - ``flow/config_deep.mk`` clears that setting and places the pins from
+       its own outline.
+     - the floorplan check of the derivative (pin sides)
+   * - DR-Q6
+     - CI time: the derivative's mutants, coverage, synthesis and placement
+       add several minutes to about 14.
+     - minor
+     - One timed CI run with all of them decides what stays in CI, and the
+       README says where the rest runs.
+     - the timed CI run of release 1.6

@@ -102,6 +102,38 @@ issue while another quad of the same line is being blended, or while an
 accepted fill of its line has not been written. Quads to distinct lines
 are blended at the full rate of one quad every two clocks.
 
+Quad port rate and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad port lands in a two-entry input buffer in front of the quad queue,
+and the queue is written only in every second clock. The port therefore
+takes at most one quad every two clocks on average. A burst offered at one
+quad a clock is taken at that rate for its first two quads, and from the
+third quad on ``quad_ready`` is low in every other cycle, at any queue depth.
+
+The queue holds 64 quads in releases 1.0 to 1.5.1 and 256 quads in release
+1.6, the deep-queue derivative. A quad stays in the queue until it issues.
+When no quad can issue, for example because the head quad's token has not
+been armed on the ring, the block takes quads until the queue and the input
+buffer are full:
+
+============== ============ =========================================
+Release        Queue depth  Quads taken from empty while none issues
+============== ============ =========================================
+1.0 to 1.5.1   64           66
+1.6            256          258
+============== ============ =========================================
+
+``quad_ready`` is high in the cycle of the last of these transfers and low
+from the next cycle on. When the head quad issues in cycle t, the queue
+takes the oldest buffered quad in cycle t+1 and ``quad_ready`` is high again
+from cycle t+2. From then on quads are taken at up to one every two clocks
+as long as quads issue at that rate.
+
+A quad offered to an idle block with an empty queue issues 6 or 7 clocks
+after its transfer, when its token is active and nothing else holds it, in
+every release.
+
 Cache lines, fills and drains
 -----------------------------
 

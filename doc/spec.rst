@@ -958,6 +958,103 @@ lane 1 (run record ``wide_eco2_layout``). The map uses 59 spare gates and
 rewires one released cell, and touches 150 nets on the same layers as
 release 1.5.
 
+Deep-queue derivative
+---------------------
+
+Release 1.6 has the function of release 1.5 (the release 1.1 clamp and the
+release 1.5 minimum and maximum rule) with a queue of 256 quads, so that a
+burst of 256 quads from the export crossbar is taken while nothing issues.
+The pins, port budgets, clocks, modes, scan, clock gating and isolation are
+those of release 1.5, at 888 ps in the tall slot. Its limits are
+``signoff/rop_deep.limits.toml``, its configuration ``signoff/rop_deep.toml``
+and its flow settings ``flow/config_deep.mk`` (variant ``deep``). Its RTL is
+the release 1.5 copy with the patches of ``deep/``, which ``make
+deep-sources`` applies in a copy under ``build/deep/src``.
+
+Memories
+~~~~~~~~
+
+====================== ================= ================ ========= ==========
+Instance               Release 1.5       Release 1.6      Ports     Size (um)
+====================== ================= ================ ========= ==========
+``u_source0_buffer``   fakeram7_64x256   fakeram7_256x256 1         33.25 x 84
+``u_source1_buffer``   fakeram7_64x256   fakeram7_256x256 1         33.25 x 84
+``u_header_buffer``    fakeregfile_64x64 fakeram_256x64   1 (was 2) 16.72 x 42
+``u_cache_bank0`` to 3 fakeram_256x128   fakeram_256x128  1         16.72 x 84
+====================== ================= ================ ========= ==========
+
+Each source buffer holds one quad's source a word, and the header buffer one
+header a word, of which bits 47 to 0 are used and bits 63 to 48 are written
+as 0. The macros take 11,906.16 um2. Each sits behind its wrapper with the
+kit's pin names, and the simulation models in ``memory/`` overwrite the
+whole word on a write and return the old word on a read of the same address.
+
+Header read-ahead
+~~~~~~~~~~~~~~~~~
+
+The header buffer has a single port, like the source buffers, so it follows
+their split. The queue writes all three buffers in odd cycles, and the header
+buffer is read ahead in even cycles, in which the source buffers are read at
+issue. Two registers stand between the header buffer and the scoreboard. The
+next register takes the word read in an even cycle at the end of the odd
+cycle after it, because the write in that odd cycle replaces the buffer's
+output. The head register takes the next register's header at the end of an
+even cycle in which the head register is empty or its quad leaves the queue
+(issue or drop). The scoreboard reads the head register in the odd cycle
+before issue, as in release 1.5.
+
+An even cycle reads the entry at the read pointer plus the number of full
+registers (head and next), if the queue holds more entries than that. Both
+registers are copies: an entry stays counted in the queue until its quad
+issues or is dropped, so the queue holds 256 quads with the two registers
+full, and the input buffer holds two more.
+
+At the full rate, with entries k, k+1 and k+2 in the queue and the head
+quad k issuing in even cycle t:
+
+======== ================ ================== ================== ==================
+Cycle    Header buffer    Next register      Head register      Scoreboard
+======== ================ ================== ================== ==================
+t-1      write            takes k+1          k                  checks k
+t        read k+2         k+1, moves to head k, issues           issues k
+t+1      write            takes k+2          k+1                checks k+1
+t+2      read k+3         k+2, moves to head k+1, issues         issues k+1
+======== ================ ================== ================== ==================
+
+If the head does not issue in an even cycle while the next register is
+full, the word read in that cycle is dropped, and the next even cycle reads
+the same entry again.
+
+The first quad into an empty queue, offered in cycle h, is in the input
+buffer from cycle h+1 and is written in the first odd cycle w (h+1 or h+2).
+The header buffer reads it in w+1, the next register takes it at the end of
+w+2, the head register at the end of w+3, the scoreboard checks it in w+4 and
+it issues in w+5 at the earliest, 6 or 7 clocks after the handshake, as in
+release 1.5. The fill cases of the testbench, which place in-flight fills
+from that latency, need no change.
+
+A quad written in the cycle before its read-ahead (written in odd cycle w,
+read in w+1) is read correctly, because the write completes at the edge that
+starts w+1. A read and a write never share a cycle.
+
+With 256 entries counted the queue is full and takes no write. The input
+buffer then fills, and ``quad_ready`` stays low after the 258th quad from
+empty. When the head issues in even cycle t, the count falls at the edge
+that starts t+1, the queue takes the input buffer's older quad in t+1, and
+``quad_ready`` is high again from t+2.
+
+A core reset clears the pointers, the count and both register valid bits in
+its first registered cycle, so no buffer access follows, and the port's
+ready falls with the reset pin as in release 1.5. The entries' words stay in
+the buffers but are no longer reachable. A ring reset alone does not touch
+the queue.
+
+The read-ahead adds no stage after issue, so the 14-cycle window from
+color-cache read to write and the issue table above are unchanged. Pointers
+are 8 bits and the count 9 bits. Beyond the depth, the change shows at the
+ports only in the count of quads taken while none issues
+(``doc/interface.rst``).
+
 Power workloads and targets
 ---------------------------
 
