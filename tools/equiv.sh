@@ -23,9 +23,11 @@ case "$SOURCE" in
 esac
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the ASAP7 libraries can't be found"
 
-# Collect the RTL of design.json
-mapfile -t RTL < <(cd "$ROP_HOME" && python3 -c "import json; [print('$ROP_HOME/' + f) for f in json.load(open('design.json'))['files']]")
-[ ${#RTL[@]} -gt 0 ] || fail "design.json lists no RTL files"
+# Collect the RTL of design.json, or of the design file that EQUIV_DESIGN names
+DESIGN=${EQUIV_DESIGN:-design.json}
+[ -f "$ROP_HOME/$DESIGN" ] || fail "no design file $DESIGN"
+mapfile -t RTL < <(cd "$ROP_HOME" && python3 -c "import json; [print('$ROP_HOME/' + f) for f in json.load(open('$DESIGN'))['files']]")
+[ ${#RTL[@]} -gt 0 ] || fail "$DESIGN lists no RTL files"
 
 # Collect the SS libraries, SRAM views last
 LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -35,7 +37,8 @@ for vt in LVT RVT SLVT; do
     "$LIB_DIR/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$LIB_DIR/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
     "$LIB_DIR/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
-for macro in fakeram_256x128 fakeram7_64x256 fakeregfile_64x64; do
+MACROS=${EQUIV_MACROS:-fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+for macro in $MACROS; do
   LIBS+=("$LIB_DIR/$macro.lib")
 done
 for file in "${RTL[@]}" "${LIBS[@]}"; do
@@ -50,14 +53,14 @@ case "$SOURCE" in
 esac
 rm -rf "$WORK/in" "$WORK/out" "$WORK/synth"
 mkdir -p "$WORK/in" "$WORK/out" "$WORK/synth"
-echo "equiv: $SOURCE against the RTL of rop (LANES=$LANES), work in $WORK"
+echo "equiv: $SOURCE against the RTL of rop in $DESIGN (LANES=$LANES), work in $WORK"
 
 # Synthesize again with the inner stages kept as hints
 # The stages option is added to the synthesize call of the synthesis script, which otherwise runs unchanged.
 echo "equiv: synthesis with stages"
 (
   cd "$WORK/synth" &&
-    ROP_HOME=$ROP_HOME SYNTH_DIR=$WORK/synth RTL_FILES="${RTL[*]}" LANES=$LANES THREADS=$THREADS \
+    ROP_HOME=$ROP_HOME SYNTH_DIR=$WORK/synth RTL_FILES="${RTL[*]}" LANES=$LANES THREADS=$THREADS SYNTH_MACROS="$MACROS" \
       gatesyn -e 'rename synthesize plain_synthesize' \
       "proc synthesize {args} {plain_synthesize -stages $WORK/in/stages {*}\$args}" \
       "source $ROP_HOME/tools/synth.tcl"
@@ -66,7 +69,7 @@ grep -F '[FLOW-040]' "$WORK/synth/synth.log"
 [ -f "$WORK/in/stages/ladder.txt" ] || fail "synthesis wrote no stages"
 
 # Compare with the netlist that the flow placed
-FLOW_SYNTH=$ROP_HOME/build/flow/orfs/results/asap7/rop/base/1_2_yosys.v
+FLOW_SYNTH=${EQUIV_FLOW_SYNTH:-$ROP_HOME/build/flow/orfs/results/asap7/rop/base/1_2_yosys.v}
 if [ -f "$FLOW_SYNTH" ] && cmp -s "$FLOW_SYNTH" "$WORK/synth/rop.v"; then
   echo "equiv: synthesis matches the flow's netlist"
 else
