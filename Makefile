@@ -23,8 +23,9 @@ orfs_run = taskset -c $(CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makef
 	DONT_USE_CELLS="$(DONT_USE)" SYNTH_NETLIST_FILES=$(2) $(ORFS_TOOLS)
 ORFS = $(call orfs_run,config.mk,$(FLOW_BUILD)/synth/rop.v)
 
-# A variable of the stock flow as our configuration sets it
-orfs_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROP_HOME)/flow/config.mk print-$(1) | sed 's/^$(1): //')
+# A variable of the stock flow as our configuration sets it, or as the file under flow/ that VALUE_CONFIG names
+VALUE_CONFIG ?= config.mk
+orfs_value = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROP_HOME)/flow/$(VALUE_CONFIG) print-$(1) | sed 's/^$(1): //')
 
 # Lines of flow/config.mk up to the placement settings
 config_head = sed -n '1,/^\# Placement$$/p' flow/config.mk

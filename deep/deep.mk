@@ -44,3 +44,91 @@ deep-outline: deep-synth
 deep-function: deep-sources
 	cd $(DEEP_SRC) && python3 -m pytest -q model
 	signoff run signoff/rop_deep.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/deep_function
+
+# Standard-cell power of the derivative's layout at idle, partial and full load, from its own bench's activity
+DEEP_RESULTS := $(ORFS_WORK)/results/asap7/rop/deep
+DEEP_POWER_OUT := $(DEEP_BUILD)/power
+DEEP_POWER_INPUTS := signoff/rop_deep.toml signoff/rop_deep.limits.toml signoff/power_*.toml deep/design.json \
+	$(DEEP_SDC) memory/*.sv $(DEEP_SRC)/tb/rop_tb.sv $(DEEP_SRC)/tests/cases/idle/* $(DEEP_SRC)/tests/cases/partial/* \
+	$(DEEP_SRC)/tests/cases/workload/* scripts/power_runs.sh
+.PHONY: deep-power deep-views keep-deep-views deep-checks deep-signoff release-1-6 layouts-1-6 deep-picture deep-equiv
+deep-power: deep-final deep-sources
+	$(call stage,deep_power,cat $(DEEP_POWER_INPUTS) $(DEEP_RTL_FILES); signoff --version,deep_final,\
+		scripts/power_runs.sh --config signoff/rop_deep.toml --jobs $(POWER_JOBS) --cpus $(CPUS) --out $(DEEP_POWER_OUT))
+	for corner in SS TT; do \
+		python3 scripts/power_ratios.py --idle $(DEEP_POWER_OUT)/idle_$${corner}/report.json \
+			--partial $(DEEP_POWER_OUT)/partial_$${corner}/report.json --full $(DEEP_POWER_OUT)/workload_$${corner}/report.json || exit 1; \
+	done
+
+# Hand-off views of the derivative's layout, made by the rules of the 1.0 views with its own constraints, and the
+# listing of its spare cells
+DEEP_VIEWS := $(DEEP_BUILD)/views
+deep-views: deep-final deep-power
+	$(call stage,deep_views,cat $(VIEW_SOURCES) constraints/rop_deep_shift.sdc $(DEEP_SDC) scripts/spare_listing.py $(STAMPS)/deep_power.key,deep_final,\
+		rm -rf $(DEEP_VIEWS) $(DEEP_BUILD)/view_work && mkdir -p $(DEEP_VIEWS) $(DEEP_BUILD)/view_work && \
+		$(MAKE) --no-print-directory -j $(THREADS) view-files RESULTS=$(DEEP_RESULTS) VIEWS=$(DEEP_VIEWS) \
+			VIEW_WORK=$(DEEP_BUILD)/view_work POWER_OUT=$(DEEP_POWER_OUT) VIEW_OUTLINE=tall VALUE_CONFIG=config_deep.mk \
+			VIEW_SDC_func=$(DEEP_SDC) VIEW_SDC_shift=constraints/rop_deep_shift.sdc && \
+		python3 scripts/spare_listing.py --def $(DEEP_RESULTS)/6_final.def --out $(DEEP_VIEWS)/rop_spares.txt && \
+		ls -l $(DEEP_VIEWS))
+
+# Copy the derivative's views that the repository keeps
+keep-deep-views:
+	mkdir -p views/deep
+	cp $(DEEP_VIEWS)/rop.lef $(DEEP_VIEWS)/rop_ss.lib $(DEEP_VIEWS)/rop_ff.lib $(DEEP_VIEWS)/rop_spares.txt views/deep/
+
+# Own checks of the derivative's layout: its pins and arcs against release 1.2, clock gating and Vt mix of its
+# DEF, the four-state run and the read-to-write monitor on its sources, the floorplan check with its outline and
+# macros, the scan flush of its netlist, the spare cells, and its hold buffers
+DEEP_GOALS := total=3000
+deep-checks: deep-final deep-power deep-views deep-sources
+	python3 scripts/compare_views.py --old views/r12 --new $(DEEP_VIEWS) --threshold 5 --new-outline
+	python3 scripts/check_clock_gating.py $(DEEP_RESULTS)/6_final.def
+	python3 scripts/check_vt_mix.py $(DEEP_RESULTS)/6_final.def
+	$(FOUR_STATE_CMD) $(DEEP_RTL_FILES)
+	BENCH_WORK=$(DEEP_BUILD)/bench $(BENCH_CMD) --design deep/design.json --bench-root $(DEEP_SRC) --latency workload
+	$(MAKE) --no-print-directory deep-floorplan-check FLOORPLAN_DB=$(DEEP_RESULTS)/6_final.odb
+	$(SCAN_FLUSH_CMD) --netlist $(DEEP_RESULTS)/6_final.v --listing $(DEEP_RESULTS)/scan_chains.txt --work $(DEEP_BUILD)/scan
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(DEEP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory hold-buffers STAGE=6_final RESULTS=$(DEEP_RESULTS) HOLD_OUT=$(DEEP_BUILD) SETUP_SDC=$(DEEP_SDC) \
+		VALUE_CONFIG=config_deep.mk
+	python3 scripts/check_recovery.py --hold-report $(DEEP_BUILD)/hold_buffers_6_final.txt --power-runs $(DEEP_POWER_OUT) \
+		$(foreach goal,$(DEEP_GOALS),--max "$(subst _, ,$(goal))")
+
+# Whole sign-off of the derivative's layout and its own checks: make deep-signoff SIGNOFF_ARGS=--release for a release
+deep-signoff: deep-final deep-views deep-synth
+	status=0; start=$$(date +%s); \
+	signoff run signoff/rop_deep.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory deep-checks || status=1; \
+	$(MAKE) --no-print-directory deep-power || status=1; \
+	echo "deep-signoff: sign-off and own checks took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Release 1.6 from a clean clone: rebuild the 1.0 to 1.5.1 layouts and compare their DEFs with the recorded hashes,
+# then build the derivative's layout, compare its DEF with its own hash, and judge it with the release bars
+layouts-1-6:
+	$(MAKE) --no-print-directory eco r12-final r13-final wide-final wide-eco wide-eco2
+	$(call def_check,base eco r12 r13 wide wide_eco wide_eco2)
+	$(MAKE) --no-print-directory deep-final
+	$(call def_check,deep)
+
+release-1-6:
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory layouts-1-6 || status=1; \
+	$(MAKE) --no-print-directory deep-signoff SIGNOFF_ARGS=--release || status=1; \
+	echo "release-1-6: took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Small layout picture for the README, from the derivative's layout
+deep-picture: deep-final
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(DEEP_BUILD) RESULTS=$(DEEP_RESULTS)
+	convert $(DEEP_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
+
+# Equivalence of the derivative's global placement with its RTL
+deep-equiv:
+	LANES=$(LANES) THREADS=4 EQUIV_DESIGN=deep/design.json EQUIV_MACROS="$(DEEP_MACROS)" SYNTH_SDC=$(ROP_HOME)/$(DEEP_SDC) \
+		EQUIV_FLOW_SYNTH=$(DEEP_RESULTS)/1_2_yosys.v $(EQUIV_CMD) $(DEEP_RESULTS)/3_3_place_gp.odb
+
+# Layout of the derivative
+include deep/flow.mk
+include deep/bench.mk

@@ -1055,6 +1055,278 @@ are 8 bits and the count 9 bits. Beyond the depth, the change shows at the
 ports only in the count of quads taken while none issues
 (``doc/interface.rst``).
 
+Release 1.6 puts release 1.5's function with a 256-quad queue into the tall
+slot of releases 1.0 to 1.3. The two source buffers are now
+``fakeram7_256x256`` macros, 84 um tall where the old ones were 46.8 um, and
+the header buffer is a single-port ``fakeram_256x64`` of 16.72 x 42 um. The
+four banks are unchanged. Data still flows from west to east, so the plan
+keeps the tall floorplan and changes it only where the new macros ask for
+it. The flow settings are in ``flow/config_deep.mk`` (variant ``deep``), and
+you build the layout with ``make deep-final``.
+
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The outline follows from the specification's formula on the derivative's
+synthesis (77,224 cells, 17,552 registers, 23,029.7 um2 with the macros):
+
+- scan cell area = 23,029.7 - 11,906.2 + 0.0729 x 17,552 = 12,403.1 um2
+- core area = (12,403.1 + 11,906.2) / 0.54 = 45,017 um2
+- core width = sqrt(45,017 / 1.5) = 173.24 um, core height = 259.86 um
+
+In whole sites of 0.054 um and rows of 0.27 um the core is 3,208 sites by
+962 rows, 173.232 x 259.74 um (44,995 um2). With the core inset 2.16 um on
+every side, the die is 177.552 x 264.06 um (46,884 um2), inside the locked
+window of 46,650 to 47,330 um2. The netlist with every flop as its scan twin
+starts at 24,309.2 / 44,995 = 0.540 utilization. ``make deep-outline``
+prints the same figures.
+
+The monitor keep-out keeps its place: 24 x 24 um, its west side 40 um from
+the west edge, centered at mid-height (x 40 to 64 um, y 120.03 to
+144.03 um). It blocks cells and signal routing on M1 to M5.
+
+Derivative macros
+~~~~~~~~~~~~~~~~~
+
+Every macro keeps the orientation rule of the tall floorplan: pins toward
+the logic that they serve, and read pins toward mid-height. Coordinates are
+lower left corners in die coordinates, as placed at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - Instance
+     - Place (um)
+     - Orientation
+     - Reason
+   * - ``u_source0_buffer``
+     - on the west edge, directly above the keep-out's rows (2.160, 144.048)
+     - MY
+     - pins east toward the input registers and the lanes, read pins
+       down toward mid-height
+   * - ``u_source1_buffer``
+     - on the west edge, directly below them (2.160, 36.072)
+     - R180
+     - pins east, read pins up toward mid-height
+   * - ``u_header_buffer``
+     - 2 um east of the keep-out, centered at mid-height (66.000, 111.072)
+     - MY
+     - pins east toward the scoreboard
+   * - ``u_cache_bank0``, ``u_cache_bank1``
+     - upper pair, 6 um above mid-height (108.952 and 140.672, 138.048)
+     - MY, R0
+     - pins facing their channel, read pins down
+   * - ``u_cache_bank2``, ``u_cache_bank3``
+     - lower pair, 6 um below mid-height (108.952 and 140.672, 42.072)
+     - R180, MX
+     - pins facing their channel, read pins up
+
+The keep-out splits the source buffers as before. They stand west of it,
+since their 33.25 um width ends 4.6 um short of its west side, and the
+24 um between them at the keep-out's height holds the header and handshake
+registers beside their pins.
+
+The taller buffers change where their pins are. Each buffer's read pins
+now span 36.7 um next to the keep-out (y 144.05 to 180.84 um and 83.28 to
+120.02 um), and its write pins span the next 36.7 um away from it (y 183.79
+to 220.54 um and 43.58 to 80.33 um). The 512-bit quad bus must cross the
+buffers to reach the input registers and the write pins, so the color pins
+stand at the heights of the write pins. A bit enters on M6, crosses its
+buffer over the macro's M1 to M4 blockage, lands in the skid register east
+of the buffer and goes on to its write pin at the same height. In release
+1.2 the bus was placed beside the read pins, which the deeper buffers would
+have put 40 um below the write pins. The bus does not cross the keep-out.
+The header and handshake bits enter beside the keep-out, and their write
+data cross it on M6 and M7 to the header buffer's pins on its east side.
+
+The banks keep release 1.2's places relative to the core's east edge: an
+18 um strip east of the outer column, a 15 um channel between the columns
+and 12 um between the upper and lower pair. Since the core is 11 um wider,
+the whole gain goes to the lanes.
+
+Lanes and channels
+~~~~~~~~~~~~~~~~~~
+
+The lanes fill the core between the source buffers' halo (x 37.4 um) and
+the inner bank column's halo (x 107.0 um), 69.5 um wide against release
+1.2's 58.5 um, with the bands above and below the macros (34 um deep over
+the source buffers and 40 um over the banks). The keep-out and the header buffer cut this region
+at mid-height from x 39 to 84.7 um. The 22 um between the header buffer's
+halo and the inner banks' halo is the passage at mid-height, where the
+scoreboard and the issue logic meet the read crossbar. The placer is
+expected to put one lane above mid-height and one below it, each reading
+both source buffers.
+
+Each 15 x 84 um channel between the bank columns holds its banks' registers
+and crossbar ends, and opens into the 12 um gap between the upper and lower
+pair and into the north and south bands. The 18 um strip along the east
+edge holds the fill input, the fill queue and the drain buffer, 4,591
+registers in all, under their pins.
+
+Derivative pins
+~~~~~~~~~~~~~~~
+
+Pins on the west and east edges are on horizontal layers, those on the north
+and south edges on vertical layers. ``flow/pins_deep.tcl`` places every pin
+before the I/O placement step, from the placed macros, so that the first
+global placement runs without pins and the chains are stitched by
+location. Spans are in die coordinates.
+
+===== ============================================ ====== ============ ====================
+Edge  Pins                                         Layer  Pitch        Span (um)
+===== ============================================ ====== ============ ====================
+west  ``quad_color[255:0]``, each at the height of M6     0.128 or     y 183.8 to 220.5
+      ``u_source0_buffer`` ``wd_in[n]``, bit 0            0.192 um
+      lowest
+west  ``quad_color[511:256]``, at the heights of   M6     0.128 or     y 80.3 to 43.6
+      ``u_source1_buffer`` ``wd_in[n]``, bit 256          0.192 um
+      nearest mid-height
+west  ``quad_valid``, ``quad_ready``,              M4     0.192 um     y 127.2 to 136.6
+      ``quad_header[47:0]``, beside the keep-out
+east  ``fill_valid``, ``fill_ready``,              M4     0.288 um     y 140.0 to 217.5
+      ``fill_addr``, ``fill_data``, northward
+east  ``drain_valid``, ``drain_ready``,            M4     0.288 um     y 124.0 to 46.6
+      ``drain_addr``, ``drain_data``, southward
+south ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  M5     0.192 um     x 87.8 to 85.6
+      westward from the middle
+south ``ring_out_*`` eastward                      M5     0.192 um     x 89.8 to 91.5
+north ``rst_n``, ``clk``, ``scan_en``              M5     1 um         x 87.8 to 89.8
+north ``scan_in[7]``, ``scan_out[7]``              M5                  x 85.8 and 91.8
+north ``scan_in[6:0]``, ``scan_out[6:0]``          M5                  x 8.4 to 169.2
+===== ============================================ ====== ============ ====================
+
+The write pins of a source buffer are 0.144 um apart, so each color pin
+snapped to the 0.064 um M6 tracks lies two or three tracks from the next.
+The scan ends of chains 0 to 6 stand over the quarters of seven equal bands
+of the core, where the chains start and end. The floorplan check holds every
+color pin within 1 um of the height of its write pin.
+
+Derivative grid and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of ``flow/pdn.tcl`` unchanged: M1 and M2 rails, M5
+vertical straps at 5.4 um, M6 horizontal at 5.4 um, M7 vertical at
+10.8 um, M8 horizontal and M9 vertical at 21.6 um, and M5 straps of
+0.12 um at 2.7 um over every macro. The header buffer gets no straps of its
+own. Those of releases 1.3 and 1.4 served a register file 8.36 um wide with
+two clocks, while the new header buffer has one clock pin across a bank's
+16.72 um, so it draws a bank's current through as many supply pins.
+
+The M9 straps form eight VSS and VDD pairs, the first at x 4.16 and 6.76 um
+and the last at 155.36 and 157.96 um. The bumps follow release 1.2's rule:
+a checkerboard on those pairs, 21.6 um across and 40 um up, VDD and VSS
+alternating, at heights 20, 60, 100, 140, 180 and 220 um, each feeding its
+strap at its center and 8 um above and below. A row at 260 um would feed
+268 um, above the die, so there are 48 bumps, exactly release 1.2's list.
+They are the sources of the ``[power]`` block of
+``signoff/rop_deep.toml``. The core east of the last pair
+(17.4 um) and above the last row (34 um) is fed across the grid.
+
+Derivative clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge, between ``rst_n`` and
+``scan_en``, about 350 um of Manhattan distance from the far corners, as in
+release 1.2. The tree is built as in release 1.2, on M5 with BUFx12, BUFx8
+and BUFx4 buffers, with the SRAM clock pins taken off the tree while it is
+built. Each SRAM clock is then hung on its own buffer at its nearest leaf
+and scheduled after setup repair, as in release 1.3. The derivative has
+seven SRAM clock pins where release 1.2 had eight, since the header buffer
+has one port.
+
+Scan is stitched by location after the first global placement. Chains 0 to 6
+on ``clk`` cut the core into seven bands of equal flop count from west to
+east, and each goes down the west half of its band and back up its east
+half. Chain 7 holds the ring domain's flops. Each synchronizer's first stage
+is chained straight into its second. After the tree the chains are stitched
+again in the tree's order.
+
+Derivative spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells of release 1.4 are placed the same way after the stitch and
+global placement: groups of two AO21x1, one AO32x1, one NOR2x1, one OR2x2 and
+one SDFHx1 with their tie cells, about 15 um apart over the free core. Lines
+of groups run down each bank channel, across the 12 um gaps between the bank
+pairs and between the source buffers, and down the east strip, so that every
+register has a group within about 20 um. Inputs are tied at their
+lowest-leakage level, outputs open, and the flops stay off the chains. You
+should expect about 160 groups, a little over 1% of the placed cells.
+
+Derivative flow settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup floors of the schedule and the Vt swap, and the setup slack that
+hold repair keeps, are release 1.2's 20, 25 and 20 ps. Floors of 14 ps
+(the 10 ps goal plus release 1.2's 3.3 ps routing loss) left the wide
+layout's global-route repair 24 setup misses and 2.4% more cell area. The
+hold repair margin is 12 ps: the 5 ps hold goal plus 6.7 ps, the largest
+loss from the flow's estimate to the routed sign-off at FF measured so far,
+rounded up. The release 1.3 layout that lost 6.1 ps from an 11 ps margin
+shows that 11 ps leaves no room.
+
+Derivative estimates against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These estimates are made from the plan above before the first placement.
+
+=============================== ============== ==========================================
+Figure                          Release 1.2    Derivative, estimate
+=============================== ============== ==========================================
+wire length                     559,520 um     about 580,000 um (+4%): the same cells
+                                               spread over 8.5% more free core
+longest quad bus net, pin to    57.1 um        about 45 um: across the 33.25 um buffer
+farthest load                                  and its halo to the registers at the same
+                                               height
+bank read pins to lane centers  mean 123.1 um, mean about 130 um, largest about 165 um:
+                                largest 156.3  the banks moved 11 um east and the lanes
+                                               about half of that
+worst setup slack at placement, +18.7 ps       about +15 ps: the lane datapath still
+SS, ideal clocks                               sets it, with slightly longer wires
+static IR drop                  2.31%          about 2.0%: the header buffer no longer
+                                               sets the worst drop, but each bump feeds
+                                               977 um2 where it fed 859 um2
+=============================== ============== ==========================================
+
+The source buffers' read paths are the figure most likely to miss the
+estimate. Both lanes read both buffers, and the read pins now spread over
+37 um instead of 12 um, so the lane farther from a buffer sees read wires of
+up to about 100 um. Their budget at placement is 588 ps, so they should not
+set the worst slack, and you judge them at placement from the timing report
+by unit before any detailed route.
+
+Derivative goals
+~~~~~~~~~~~~~~~~
+
+The goals of ``signoff/rop_deep.toml`` were set from these estimates before
+the first placement:
+
+==================================== =========== =================================================
+Goal                                 Bound       Basis
+==================================== =========== =================================================
+``setup_slack_ns``                   >= 0.010    estimate about +15 ps routed, from +15 ps at
+                                                 placement and the 20 ps floors
+``hold_slack_ns`` (FF)               >= 0.005    estimate about +5 ps, the 12 ps margin less the
+                                                 largest loss measured, 6.7 ps
+``cell_area_um2``                    <= 13,924   release 1.2's 13,375.5 um2 plus 3%, and about
+                                                 147 um2 for 160 spare groups (release 1.4's
+                                                 125.8 um2 for 137)
+``power_mw`` (TT, workload)          <= 68.96    estimate 66.95 mW plus 3%: release 1.2's
+                                                 69.88 mW less the header buffer's second clock
+                                                 pin (3.03 mW), plus 0.10 mW for the read-ahead
+                                                 register and the spare cells' leakage
+``wire_length_um``                   <= 609,000  the estimate of 580,000 um plus 5%
+``ir_drop_pct``                      <= 2.55     the block's share (``integration.rst``), estimate
+                                                 about 2.0%
+``bench_read_to_write_worst_clocks`` <= 13       the issue-to-write table is unchanged
+``bench_queue_held_quads``           258 exactly the interface document's count
+==================================== =========== =================================================
+
+The Liberty views of both new macros charge their clock pin 1.345 pJ an
+edge, 3.03 mW at 1.126 GHz, above the specification's 2 mW a buffer, so the
+IR analysis adds no ``macro_mw`` to any macro.
+
 Power workloads and targets
 ---------------------------
 

@@ -13,12 +13,13 @@ proc microns {value} {
 }
 
 # Read the flow's settings, those of flow/config.mk and then a variant's, which FLOORPLAN_CONFIG names
-# FLOORPLAN_OUTLINE is tall for releases 1.0 to 1.3 and wide for the wide slot.
+# FLOORPLAN_OUTLINE is tall for releases 1.0 to 1.3, wide for the wide slot and deep for the deep-queue
+# derivative, which keeps the tall outline's edges with its own SRAMs.
 set outline tall
 if {[info exists ::env(FLOORPLAN_OUTLINE)]} {
   set outline $::env(FLOORPLAN_OUTLINE)
 }
-if {$outline ni {tall wide}} {
+if {$outline ni {tall wide deep}} {
   puts "FAIL: unknown outline '$outline'"
   exit 1
 }
@@ -48,7 +49,7 @@ lassign [dict get $settings CORE_AREA] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set utilization [expr {$start_area / ($core_width * $core_height)}]
-set aspect [expr {$outline eq "tall" ? $core_height / $core_width : $core_width / $core_height}]
+set aspect [expr {$outline in {tall deep} ? $core_height / $core_width : $core_width / $core_height}]
 puts [format "Start: %.1f um2 of scan cells and SRAMs in a %.3f x %.3f um core" $start_area $core_width $core_height]
 if {abs($utilization - 0.54) > 0.01} {
   fail [format "starting utilization %.3f, not 0.54" $utilization]
@@ -59,6 +60,10 @@ if {abs($aspect - 1.5) > 0.01} {
   fail [format "aspect %.3f, not 1.5 $outline" $aspect]
 } else {
   pass [format "aspect %.3f $outline" $aspect]
+}
+if {$outline eq "deep" && ![dict exists $settings ROP_MACROS]} {
+  puts "FAIL: no ROP_MACROS in the configuration"
+  exit 1
 }
 
 read_db $::env(PLACED_DB)
@@ -89,8 +94,8 @@ proc wire_segments {net} {
   return $segments
 }
 
-# Keep-out: a 24 um square 40 um from the west edge at mid-height (tall), or 40 um from the south edge at
-# mid-width (wide), with no cell and no M1 to M5 signal routing
+# Keep-out: a 24 um square 40 um from the west edge at mid-height (tall and deep), or 40 um from the south edge
+# at mid-width (wide), with no cell and no M1 to M5 signal routing
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set keepout ""
@@ -103,7 +108,7 @@ foreach blockage [$block getBlockages] {
 if {$keepout eq ""} {
   fail "no 24 x 24 um placement blockage"
 } else {
-  if {$outline eq "tall"} {
+  if {$outline in {tall deep}} {
     set west [microns [expr {[$keepout xMin] - [$die xMin]}]]
     set offset [microns [expr {([$keepout yMin] + [$keepout yMax]) / 2 - $middle}]]
     if {abs($west - 40) > 0.01 || abs($offset) > 0.3} {
@@ -168,7 +173,7 @@ proc side {bterm} {
   if {[$box yMax] >= [$die yMax]} { return north }
   return inside
 }
-if {$outline eq "tall"} {
+if {$outline in {tall deep}} {
   set rules {
     quad_* west fill_* east drain_* east ring_* south
     clk north rst_n north scan_* north
@@ -257,6 +262,65 @@ if {$misplaced} {
   pass "every pin on its edge"
 }
 
+# Deep outline: pins on the layers of their edge's direction, and each color pin at the height of the source
+# buffer write pin that its register feeds, so that the bus runs straight across the buffer
+if {$outline eq "deep"} {
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_source([01])_buffer\.} [$inst getName] -> number]} {
+      dict set sources $number $inst
+    }
+  }
+  set crossed 0
+  set astray 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set found [side $bterm]
+    set direction [pin_direction $bterm]
+    if {$found ne "inside" && ($found in {south north}) != ($direction eq "VERTICAL")} {
+      incr crossed
+      if {$crossed <= 10} {
+        puts "  $name on the $found edge on a [string tolower $direction] layer"
+      }
+    }
+    if {![regexp {^quad_color\[(\d+)\]$} $name -> bit]} {
+      continue
+    }
+    set number [expr {$bit / 256}]
+    set write_pin NULL
+    if {[dict exists $sources $number]} {
+      set write_pin [[dict get $sources $number] findITerm "wd_in\[[expr {$bit % 256}]\]"]
+    }
+    if {$write_pin eq "NULL"} {
+      incr astray
+      if {$astray <= 10} {
+        puts "  $name has no write pin wd_in\[[expr {$bit % 256}]\] in u_source${number}_buffer"
+      }
+      continue
+    }
+    set distance [microns [expr {abs([[$bterm getBBox] yCenter] - [[$write_pin getBBox] yCenter])}]]
+    if {$distance > 1.0} {
+      incr astray
+      if {$astray <= 10} {
+        puts [format "  %s %.2f um off the height of u_source%d_buffer wd_in\[%d\]" $name $distance $number [expr {$bit % 256}]]
+      }
+    }
+  }
+  if {$crossed} {
+    fail "$crossed pins on a layer across their edge"
+  } else {
+    pass "every pin on a layer along its edge"
+  }
+  if {$astray || [dict size $sources] != 2} {
+    fail "$astray color pins more than 1 um off the height of their write pin, [dict size $sources] source buffers"
+  } else {
+    pass "every color pin within 1 um of the height of its write pin"
+  }
+}
+
 # SRAMs: allowed orientations, pins toward the lanes or the bank channel, read pins toward mid-height
 set sram_count 0
 foreach inst [$block getInsts] {
@@ -327,6 +391,28 @@ foreach inst [$block getInsts] {
 }
 if {$sram_count != 7} {
   fail "$sram_count SRAMs, not 7"
+}
+
+# Deep outline: the SRAM masters are those that the configuration's ROP_MACROS names, each of them used
+if {$outline eq "deep"} {
+  set wanted_masters [lsort [dict get $settings ROP_MACROS]]
+  set used_masters {}
+  set strangers {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict incr used_masters $master_name
+    if {$master_name ni $wanted_masters} {
+      lappend strangers "[$inst getName] ($master_name)"
+    }
+  }
+  if {[llength $strangers] || [lsort [dict keys $used_masters]] ne $wanted_masters} {
+    fail "SRAM masters [lsort [dict keys $used_masters]], configured $wanted_masters: [join $strangers {, }]"
+  } else {
+    pass "SRAM masters [join [lmap {name count} $used_masters {string cat "$count $name"}] {, }]"
+  }
 }
 
 # Scan chains: walk each from scan_in[n] to scan_out[n] through buffers and inverters
