@@ -1033,7 +1033,7 @@ wide-eco-function: wide-eco-sources
 	signoff run signoff/rop_wide_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/wide_eco_function
 
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
-CI_STAGES := model-tests check-tests function eco-function wide-eco-function wide-eco-lane ring-unit place equiv early floorplan own-checks wide-place wide-eco wide-eco2
+CI_STAGES := model-tests check-tests function eco-function wide-eco-function wide-eco-lane ring-unit place equiv early floorplan own-checks wide-place wide-eco wide-eco2 deep-function deep-held-queue deep-place deep-equiv deep-early
 ci:
 	@count=0; \
 	for stage in $(CI_STAGES); do \

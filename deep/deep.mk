@@ -132,3 +132,22 @@ deep-equiv:
 # Layout of the derivative
 include deep/flow.mk
 include deep/bench.mk
+
+# Continuous integration of the derivative: its function checks with coverage and mutants, the held-queue count on
+# release 1.5 and its one-off check, its placement with the flow's, floorplan and spare checks, the equivalence of
+# that placement with its RTL, and the early sign-off checks on it
+.PHONY: ci-deep-function ci-deep-held-queue ci-deep-equiv ci-deep-early deep-early
+ci-deep-function: deep-sources
+	cd $(DEEP_SRC) && python3 -m pytest -q model
+	signoff run signoff/rop_deep.toml --only lock,design,bench,coverage,mutants -j 4 --out $(ROP_HOME)/build/ci/deep_function
+
+ci-deep-held-queue: deep-held-queue-r15 deep-held-queue-check
+
+ci-deep-equiv: deep-equiv
+
+deep-early: deep-place
+	mkdir -p $(DEEP_LAYOUT)
+	STAGE_DB=$(DEEP_RESULTS)/3_place.odb STAGE_DEF=$(DEEP_LAYOUT)/rop_3_place.def $(PNR_CMD) flow/write_def.tcl
+	signoff run signoff/rop_deep.toml --early $(DEEP_LAYOUT)/rop_3_place.def --out $(ROP_HOME)/build/ci/deep_early
+
+ci-deep-early: deep-early
