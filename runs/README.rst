@@ -88,3 +88,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI of 1.5.1", "ddbd062", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 1,168 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
    "CI after release 1.5.1", "a1cf3b7", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 844 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
    "CI of the 1.5.1 records", "bf22ff4", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 841 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
+   "1.6 bench and faults", "eb1719f", "model tests 831 pass; lock, design, bench 16 of 16; coverage, mutants, faults 4 of 4; held quads 258 (1.5: 66)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_bench.rst"
+   "1.6 equivalence", "eb1719f", "global placement of the first layout against the derivative's RTL, EQUIVALENT in 29 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_bench.rst"
