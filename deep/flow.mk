@@ -76,7 +76,7 @@ ci-deep-place: deep-place
 		{ echo "ci-deep-place: FAIL the spare check failed on the untied copy for another reason"; exit 1; }; \
 	echo "ci-deep-place: the spare check fails on the untied copy, as it must"
 	PLACED_DB=$(DEEP_RESULTS)/3_place.odb TURNED_DB=$(DEEP_LAYOUT)/turned_source.odb TURN_MACRO=u_source0_buffer.u_ram \
-	TURN_ORIENT=R180 $(PNR_CMD) flow/turn_macro_deep.tcl
+	TURN_ORIENT=R180 $(PNR_CMD) scripts/turn_macro.tcl
 	@if $(MAKE) --no-print-directory deep-floorplan-check FLOORPLAN_DB=$(DEEP_LAYOUT)/turned_source.odb \
 		> $(DEEP_LAYOUT)/turned_source.txt 2>&1; then \
 		echo "ci-deep-place: FAIL the floorplan check passed an upside-down source buffer"; exit 1; fi; \

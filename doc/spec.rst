@@ -1184,10 +1184,16 @@ west  ``quad_color[511:256]``, at the heights of   M6     0.128 or     y 80.3 to
       nearest mid-height
 west  ``quad_valid``, ``quad_ready``,              M4     0.192 um     y 127.2 to 136.6
       ``quad_header[47:0]``, beside the keep-out
-east  ``fill_valid``, ``fill_ready``,              M4     0.288 um     y 140.0 to 217.5
-      ``fill_addr``, ``fill_data``, northward
-east  ``drain_valid``, ``drain_ready``,            M4     0.288 um     y 124.0 to 46.6
-      ``drain_addr``, ``drain_data``, southward
+east  ``fill_data[127:0]`` and                     M4     0.288 um     y 140.0 to 213.5
+      ``drain_data[127:0]`` interleaved, bit 0
+      lowest, beside the upper bank pair
+east  ``fill_valid``, ``fill_ready``,              M4     0.288 um     y 128.0 to 135.8
+      ``fill_addr``, ``drain_valid``,
+      ``drain_ready``, ``drain_addr``, between the
+      pairs
+east  ``fill_data[255:128]`` and                   M4     0.288 um     y 124.0 to 50.6
+      ``drain_data[255:128]`` interleaved, bit 128
+      highest, beside the lower bank pair
 south ``ring_clk``, ``ring_rst_n``, ``ring_in_*``  M5     0.192 um     x 87.8 to 85.6
       westward from the middle
 south ``ring_out_*`` eastward                      M5     0.192 um     x 89.8 to 91.5
@@ -1195,6 +1201,12 @@ north ``rst_n``, ``clk``, ``scan_en``              M5     1 um         x 87.8 to
 north ``scan_in[7]``, ``scan_out[7]``              M5                  x 85.8 and 91.8
 north ``scan_in[6:0]``, ``scan_out[6:0]``          M5                  x 8.4 to 169.2
 ===== ============================================ ====== ============ ====================
+
+Each half of the fill and drain lines stands beside the bank pair that holds
+it, because bits 127 to 0 of a line have their registers along the upper
+pair and bits 255 to 128 along the lower one. The first layout had the fill
+pins north and the drain pins south of mid-height, and half of each bus ran
+about 100 um along the strip (run record ``deep_floorplan``).
 
 The write pins of a source buffer are 0.144 um apart, so each color pin
 snapped to the 0.064 um M6 tracks lies two or three tracks from the next.

@@ -81,13 +81,21 @@ set header_pins [concat quad_valid quad_ready [bus quad_header 48]]
 set header_pitch 0.192
 place_row $header_pins M4 west [expr {$middle - [llength $header_pins] * $header_pitch / 2}] $header_pitch 1
 
-# Fill pins north of mid-height and drain pins south of it on the east edge, control nearest the middle
-# Each group spans about the height of its bank column.
+# Fill and drain data on the east edge, each half of the line beside the bank pair that holds it
+# Bits 127:0 go north along the upper pair and bits 255:128 south along the lower pair, fill and drain bits
+# interleaved, with the control pins between the pairs. With fill north and drain south of mid-height, half of
+# each bus ran about 100 um along the strip to its registers.
 set strip_pitch 0.288
-set fill_pins [concat fill_valid fill_ready [bus fill_addr 12] [bus fill_data 256]]
-set drain_pins [concat drain_valid drain_ready [bus drain_addr 12] [bus drain_data 256]]
-place_row $fill_pins M4 east [expr {$middle + 8}] $strip_pitch 1
-place_row $drain_pins M4 east [expr {$middle - 8}] $strip_pitch -1
+set upper_pins {}
+set lower_pins {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend upper_pins "fill_data\[$bit\]" "drain_data\[$bit\]"
+  lappend lower_pins "fill_data\[[expr {$bit + 128}]\]" "drain_data\[[expr {$bit + 128}]\]"
+}
+set control_pins [concat fill_valid fill_ready [bus fill_addr 12] drain_valid drain_ready [bus drain_addr 12]]
+place_row $upper_pins M4 east [expr {$middle + 8}] $strip_pitch 1
+place_row $lower_pins M4 east [expr {$middle - 8}] $strip_pitch -1
+place_row $control_pins M4 east [expr {$middle - [llength $control_pins] * $strip_pitch / 2}] $strip_pitch 1
 
 # Ring on the south edge at its middle, inputs west and outputs east
 set ring_pitch 0.192

@@ -90,3 +90,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI of the 1.5.1 records", "bf22ff4", ".ci/run from a fresh clone, empty home, 15 of 15 stages, 841 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_5_1.rst"
    "1.6 bench and faults", "eb1719f", "model tests 831 pass; lock, design, bench 16 of 16; coverage, mutants, faults 4 of 4; held quads 258 (1.5: 66)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_bench.rst"
    "1.6 equivalence", "eb1719f", "global placement of the first layout against the derivative's RTL, EQUIVALENT in 29 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_bench.rst"
+   "1.6 trial 1", "eb1719f", "GDS, the plan; wire goal missed (610,878 um), hold -2.78 ps (own timing)", "+18.5 (own)", "n/a", "-2.78 (FF, own)", "2 edges (free tracks)", "0", "cells 13,564 um2", "deep_floorplan.rst"
+   "1.6 trial 2", "eb1719f + pins", "GDS, fill and drain halves by bank pair, DEF repeated byte for byte", "+12.2 (own)", "n/a", "+7.83 (FF, own)", "7 edges, 4 after repair (free tracks)", "0", "cells 13,634 um2", "deep_floorplan.rst"
