@@ -38,7 +38,7 @@ deep-route: deep-grt
 		$(DEEP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 deep-final: deep-route
-	$(call stage,deep_final,cat flow/final.tcl,deep_route,\
+	$(call stage,deep_final,cat flow/final.tcl flow/final_rcx.tcl; $(call deep_section,Final report),deep_route,\
 		$(DEEP_ORFS) do-final do-gds)
 
 # Floorplan figures, timing at SS and a picture of a saved stage of the derivative, into build/deep/flow_layout:

@@ -49,3 +49,11 @@ export ROP_HOLD_SETUP_MARGIN = 20
 # at FF measured so far (a bank chip enable in the first release 1.2 layout, doc/spec.rst), rounded up. Release
 # 1.3's second layout lost 6.1 ps from its 11 ps margin (runs/speed_grade_layout.rst), so 11 ps leaves no spread.
 export HOLD_SLACK_MARGIN = 12
+
+# Final report
+# The final stage extracts the routed layout again with OpenRCX on the final DEF, as the sign-off does, and that
+# SPEF replaces the router's own. The router's extractor also counts via pads, wire-end extensions and the cells'
+# own metal, and read net capacitance 10.4% above the sign-off's on the routed release 1.4 layout
+# (runs/deep_extraction.rst).
+export POST_FINAL_REPORT_TCL = $(ROP_FLOW)/final_rcx.tcl
+export FINAL_RCX_EXE = openroad
