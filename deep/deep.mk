@@ -151,3 +151,30 @@ deep-early: deep-place
 	signoff run signoff/rop_deep.toml --early $(DEEP_LAYOUT)/rop_3_place.def --out $(ROP_HOME)/build/ci/deep_early
 
 ci-deep-early: deep-early
+
+# The flow's routed timing against the sign-off's slack check: the router's timer on the final database and its
+# SPEF finds the ten worst setup ends at SS and the worst hold end at FF, and the sign-off's timer gives the same
+# ends on the slack check's own database copy and extraction. It fails on a difference over 2 ps.
+DEEP_CORRELATION := $(DEEP_BUILD)/correlation
+.PHONY: deep-correlation
+deep-correlation: VALUE_CONFIG = config_deep.mk
+deep-correlation: deep-final
+	rm -rf $(DEEP_CORRELATION) && mkdir -p $(DEEP_CORRELATION)
+	signoff run signoff/rop_deep.toml --only slack --out $(DEEP_CORRELATION)/signoff > $(DEEP_CORRELATION)/signoff.log 2>&1; \
+	grep -E "^(FAIL|PASS) +slack|^figures:" $(DEEP_CORRELATION)/signoff.log
+	@for corner in SS FF; do \
+		side=$$([ $$corner = SS ] && echo max || echo min); \
+		libs=$$([ $$corner = SS ] && echo '$(call orfs_value,SLOW_LIB_FILES)' || echo '$(call orfs_value,FAST_LIB_FILES)'); \
+		echo "correlation: $$corner, the flow's timer on its final SPEF"; \
+		CORNER_LIBS="$$libs" STAGE_DB=$(DEEP_RESULTS)/6_final.odb STAGE_SPEF=$(DEEP_RESULTS)/6_final.spef \
+			STAGE_SDC=$(ROP_HOME)/$(DEEP_SDC) END_SIDE=$$side taskset -c $(CPUS) $(PNR_CMD) scripts/end_slacks.tcl \
+			> $(DEEP_CORRELATION)/flow_$$corner.txt 2>&1 || { tail -5 $(DEEP_CORRELATION)/flow_$$corner.txt; exit 1; }; \
+		grep "^ends: " $(DEEP_CORRELATION)/flow_$$corner.txt | awk '{print $$3}' > $(DEEP_CORRELATION)/ends_$$corner.txt; \
+		echo "correlation: $$corner, the sign-off's timer on the slack check's database and extraction"; \
+		CORNER_LIBS="$$libs" STAGE_DB=$(DEEP_CORRELATION)/signoff/layout/final.odb \
+			STAGE_SPEF=$(DEEP_CORRELATION)/signoff/parasitics/$$corner.spef STAGE_SDC=$(ROP_HOME)/$(DEEP_SDC) END_SIDE=$$side \
+			END_LIST=$(DEEP_CORRELATION)/ends_$$corner.txt taskset -c $(CPUS) $(STA_CMD) scripts/end_slacks.tcl \
+			> $(DEEP_CORRELATION)/signoff_$$corner.txt 2>&1 || { tail -5 $(DEEP_CORRELATION)/signoff_$$corner.txt; exit 1; }; \
+	done
+	python3 scripts/compare_end_slacks.py --flow $(DEEP_CORRELATION)/flow_SS.txt $(DEEP_CORRELATION)/flow_FF.txt \
+		--signoff $(DEEP_CORRELATION)/signoff_SS.txt $(DEEP_CORRELATION)/signoff_FF.txt --limit 2
