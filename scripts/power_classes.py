@@ -10,7 +10,7 @@ import sys
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CELL = re.compile(r"^([A-Za-z0-9]+?)_ASAP7_75t_(R|L|SL)$")
 VTS = ("R", "L", "SL")
-SRAMS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64")
+SRAMS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64", "fakeram7_256x256", "fakeram_256x64")
 
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 FLOPS = ("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF")
