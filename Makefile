@@ -1144,7 +1144,8 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4 and the ECOs of releases 1.5 and 1.5.1: make signoff
+# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4, the ECOs of releases 1.5 and 1.5.1 and the layout
+# of release 1.6: make signoff
 # SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
@@ -1162,7 +1163,8 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-eco-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-eco2-signoff || status=1; \
-	echo "signoff: the seven releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	$(MAKE) --no-print-directory deep-signoff || status=1; \
+	echo "signoff: the eight releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 # Standard-cell power at idle, partial and full load, at SS and TT, and their ratios

@@ -92,3 +92,6 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.6 equivalence", "eb1719f", "global placement of the first layout against the derivative's RTL, EQUIVALENT in 29 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_bench.rst"
    "1.6 trial 1", "eb1719f", "GDS, the plan; wire goal missed (610,878 um), hold -2.78 ps (own timing)", "+18.5 (own)", "n/a", "-2.78 (FF, own)", "2 edges (free tracks)", "0", "cells 13,564 um2", "deep_floorplan.rst"
    "1.6 trial 2", "eb1719f + pins", "GDS, fill and drain halves by bank pair, DEF repeated byte for byte", "+12.2 (own)", "n/a", "+7.83 (FF, own)", "7 edges, 4 after repair (free tracks)", "0", "cells 13,634 um2", "deep_floorplan.rst"
+   "1.6 layout", "1e928cc", "GDS, trial 2 with the final extraction by OpenRCX, DEF unchanged", "+18.7", "0", "+5.9 (FF)", "4 edges (free tracks)", "0", "cells 13,634 um2", "deep_layout.rst"
+   "1.6 flow against sign-off", "0454ac8", "make deep-correlation, FAIL: 9 of 10 setup ends and the hold end within 1.15 ps, one end 8.72 ps by the router's timer", "+18.19 (flow), +18.74 (sign-off)", "n/a", "+6.71 / +5.88 (FF)", "n/a", "n/a", "n/a", "deep_layout.rst"
+   "1.6 whole sign-off", "5ccd528", "whole sign-off with --record, SIGNOFF PASS (30 passed); make deep-checks PASS after 5a5e486", "+18.7", "0", "+5.9 (FF)", "n/a", "0", "cells 13,634 um2", "deep_layout.rst"

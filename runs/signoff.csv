@@ -74,6 +74,32 @@ rop_1_2,setup_slack_ns,0.021738
 rop_1_2,synth_cells,77301
 rop_1_2,timed_endpoints,73308
 rop_1_2,wire_length_um,559516
+rop_deep,bench_backpressure_blends_per_clock,2
+rop_deep,bench_blends_per_clock,2
+rop_deep,bench_cycles,4625
+rop_deep,bench_draw_switch_clocks,2
+rop_deep,bench_draw_switch_worst_clocks,2
+rop_deep,bench_fill_stream_blends_per_clock,2
+rop_deep,bench_fill_wait_worst_clocks,2
+rop_deep,bench_one_bank_blends_per_clock,2
+rop_deep,bench_partial_blends_per_clock,0.5
+rop_deep,bench_queue_held_quads,258
+rop_deep,bench_read_to_write_worst_clocks,13
+rop_deep,bench_window_end_ns,3676.3
+rop_deep,bench_window_start_ns,1191.7
+rop_deep,cell_area_um2,13633.5
+rop_deep,core_area_um2,44995.3
+rop_deep,die_area_um2,46884.4
+rop_deep,excepted_endpoints,3492
+rop_deep,exceptions,14
+rop_deep,hold_slack_ns,0.005878
+rop_deep,max_delays_ns,0.888
+rop_deep,period_ns,0.888
+rop_deep,power_mw,67.98
+rop_deep,setup_slack_ns,0.018745
+rop_deep,synth_cells,77217
+rop_deep,timed_endpoints,73530
+rop_deep,wire_length_um,589929
 rop_eco,bench_backpressure_blends_per_clock,2
 rop_eco,bench_blends_per_clock,2
 rop_eco,bench_cycles,4625
