@@ -600,7 +600,8 @@ runs are named as in the specification.
      - The held-queue sequence goes into the ``draws`` run and the
        full-queue resets into ``resets``. ``deep/design.json`` lists the
        same twelve runs.
-     - the ``design`` and ``bench`` checks of ``rop_deep``
+     - the ``design`` and ``bench`` checks of ``rop_deep`` (14 of 14, 16 of
+       16; run record ``deep_bench``)
    * - DR-Q2
      - A held-quads goal that a short queue passes: the input buffer's two
        entries make a correct design report 258 and a queue full one entry
@@ -608,7 +609,8 @@ runs are named as in the specification.
      - moderate
      - The interface document gives 258, the testbench fails on any other
        count, and ``rop_deep.toml`` sets 258 as minimum and maximum.
-     - the ``deep_full_early`` fault of ``rop_deep``, the ``goals`` check
+     - the ``deep_full_early`` fault of ``rop_deep`` (caught by ``draws`` and
+       ``resets``), the ``goals`` check, ``make deep-held-queue-check``
    * - DR-Q3
      - The header fetch ran in odd cycles beside the queue's writes, which a
        single-port buffer cannot serve, and moving it could change the
@@ -641,4 +643,36 @@ runs are named as in the specification.
      - minor
      - One timed CI run with all of them decides what stays in CI, and the
        README says where the rest runs.
-     - the timed CI run of release 1.6
+     - the timed CI run of release 1.6 (``runs/release_1_6.rst``)
+   * - DR-Q7
+     - When every pin is placed at the floorplan, the stock flow skips its
+       first global placement, so the scan stitch that follows it finds the
+       cells unplaced. Release 1.4's log reads ``All pins are placed.
+       Skipping global placement without IOs``, and its chains followed
+       the database's order until the stitch after the clock tree.
+     - minor
+     - The derivative places its pins before the I/O placement step, so its
+       first global placement runs. Release 1.4's flow stays as released.
+     - run record ``deep_floorplan``; the floorplan check of the derivative
+       (chains)
+   * - DR-Q8
+     - Hold at the input ports depends on the reference pin that the
+       constraints take at the mean clock arrival. The flow keeps the pin
+       chosen at the clock tree, the sign-off takes one on the final layout,
+       and the port paths moved by 8.7 ps in the first trial.
+     - moderate
+     - The derivative's hold margin is 12 ps, the 5 ps goal plus the largest
+       loss measured, 6.7 ps. Reading the constraints again before hold
+       repair at global route was not tried.
+     - the ``slack`` check of ``rop_deep`` (+5.9 ps at FF); run record
+       ``deep_floorplan``
+   * - DR-Q9
+     - The flow's final extraction read net capacitance 10.4% above the
+       sign-off's, and its timer reads some paths apart from the sign-off's
+       on the same parasitics.
+     - moderate
+     - The derivative's final stage extracts again with OpenRCX, which gives
+       the sign-off's SPEF. One of the ten worst setup ends still reads
+       8.72 ps low in the router's timer on the same files.
+     - ``make deep-correlation``; run records ``deep_extraction`` and
+       ``deep_layout``

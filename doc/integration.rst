@@ -688,3 +688,145 @@ The sign-off figures come from the whole sign-off of
 ``signoff/rop_wide_eco.toml`` on the final ECO layout, the power figures from
 ``make wide-eco-power``, and the view comparison from ``python3
 scripts/compare_views.py --old views/wide --new views/wide_eco``.
+
+Release 1.6, the deep-queue derivative
+--------------------------------------
+
+Release 1.6 has release 1.5's function with a quad queue of 256 quads, for a
+chip that shares each export crossbar port between more shader arrays and
+sends a slice its quads in bursts. It is a new layout in the tall slot with
+spare cells, signed off as ``rop_deep``. ``make deep-final`` builds it and
+``make deep-views`` writes its views into ``build/deep/views``. The LEF
+abstract, both timing models and the spare listing are kept in
+``views/deep``. The ports, their behavior, the port budgets, the uncertainty
+and the modes are those of release 1.5.
+
+Queue and the export crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice takes 258 quads from empty while none issues: 256 in the queue and
+two in the input buffer (``doc/interface.rst``, quad port rate and queue
+depth). The crossbar can therefore send a burst of up to 258 quads to a slice
+whose head quad waits for its draw's state without seeing ``quad_ready``
+fall, against 66 in releases 1.0 to 1.5.1. The port still takes at most one
+quad every two clocks on average, so a burst offered at one quad a clock
+sees ``quad_ready`` low in every other cycle from its third quad on, at any
+depth. When the queue is full, ``quad_ready`` rises again two clocks after
+the head quad issues. A quad offered to an idle slice issues 6 or 7 clocks
+after its transfer, as before.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 177.552 x 264.06 um (46,884 um2), with the core 2.16 um inside
+each edge. The monitor keep-out is x 40 to 64 um, y 120.03 to 144.03 um,
+with no cell and no block signal on M1 to M5 in it.
+
+=============================== ====== ====== ======== ==========================
+Pins                            Edge   Layer  Pitch    Position (um)
+=============================== ====== ====== ======== ==========================
+``quad_color[255:0]``           west   M6     0.128 or y 183.8 to 220.5, each at
+                                              0.192    its source buffer write pin
+``quad_color[511:256]``         west   M6     0.128 or y 80.3 down to 43.6
+                                              0.192
+``quad_valid``, ``quad_ready``, west   M4     0.192    y 127.2 to 136.6
+``quad_header[47:0]``
+``fill_data[127:0]``,           east   M4     0.288    y 140.0 to 213.5,
+``drain_data[127:0]``                                  interleaved
+``fill_valid``, ``fill_ready``, east   M4     0.288    y 128.0 to 135.8
+``fill_addr``, ``drain_valid``,
+``drain_ready``, ``drain_addr``
+``fill_data[255:128]``,         east   M4     0.288    y 124.0 down to 50.6,
+``drain_data[255:128]``                                interleaved
+``ring_*``, ``ring_clk``,       south  M5     0.192    x 85.6 to 91.5
+``ring_rst_n``
+``rst_n``, ``clk``, ``scan_en`` north  M5     1.0      x 87.8 to 89.8
+``scan_in``, ``scan_out``       north  M5              x 8.4 to 169.2
+``VDD``, ``VSS``                top    M9              straps across the die
+=============================== ====== ====== ======== ==========================
+
+Every pin's exact shape is in the LEF abstract. The pins stand in new places,
+since the die and the source buffers are larger, so a chip that carries both
+tall releases and the derivative must route each to its own abstract.
+
+Clock entry and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge. Balance your clock to the
+block's pin with these mean arrivals at the registers:
+
+=============== ========= ========= ========= ==============================
+Clock           SS        TT        FF        Skew at registers (SS)
+=============== ========= ========= ========= ==============================
+``clk``         324 ps    240 ps    192 ps    72 ps
+``ring_clk``    195 ps    138 ps    105 ps
+=============== ========= ========= ========= ==============================
+
+The port registers lie within 33.9 ps of the mean arrival. The tree has
+1,177 buffers, more than the tall releases' because the die is larger.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid is that of the tall releases without the header buffer's own
+straps, since the single-port header buffer draws a bank's current across a
+bank's width. The IR figure assumes the 48 bumps of the tall releases, at
+the same places from the die's lower left corner (``Supply`` above). With
+these feed points and the full-load activity at TT, the block's own static
+drop is 1.48% on VDD (10.3 mV, at the header buffer's clock buffer) and
+1.28% on VSS (8.96 mV). The block is held to 2.55% by a goal of its
+sign-off, so the chip keeps 0.45% of the 3% up to the block's feed points.
+The core east of the last strap pair (17.4 um) and above the last bump row
+(34 um) is fed across the grid, so you must not feed the block at fewer
+points without taking the figure again.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 142 groups of release 1.4's mix (852 spare cells and
+their tie cells), listed in ``views/deep/rop_spares.txt``, with every register
+within 17.71 um (Manhattan) of a group and 7.30 um on average. Use them as
+``Spare cells for an ECO`` above describes.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+=============================== ==============================================
+Item                            Release 1.6 against release 1.2
+=============================== ==============================================
+Outline                         177.552 x 264.06 um (166.536 x 247.59 um), a
+                                core of 44,995 um2 (39,462 um2)
+Macros                          two fakeram7_256x256 source buffers and one
+                                single-port fakeram_256x64 header buffer
+                                (fakeram7_64x256, fakeregfile_64x64), 11,906
+                                um2 (8,964 um2)
+Ports                           the same 1,145 pins with the same directions
+                                and uses, in new places
+                                (``scripts/compare_views.py --new-outline``)
+Port budgets, modes, clocks     unchanged
+Queue                           256 quads, 258 taken from empty (64, 66)
+Setup at SS, hold at FF         +18.7 ps, +5.9 ps (+21.7 ps, +4.1 ps)
+Clock insertion, ``clk``        324 ps at SS (322 ps), skew 72 ps (30.6 ps)
+Cells                           87,314 placed, 852 of them spare (84,928)
+Hold buffers                    2,389 (1,755)
+Standard-cell power, full load  36.66 mW at SS (35.69 mW), 45.52 mW at TT
+                                (44.38 mW)
+Standard-cell power, idle       2.24 mW at SS (2.31 mW)
+SRAM power, full load, TT       22.46 mW, an estimate (about 25.5 mW with the
+                                header buffer's second clock pin)
+Power at TT, workload, total    67.98 mW (69.88 mW)
+Static IR drop                  1.48% (2.31%)
+Wire length                     589,928 um (559,516 um)
+Read issue to write             13 clocks
+=============================== ==============================================
+
+The timing models moved against release 1.2's, because every path inside is
+new. At SS the largest moves are in the clock-to-output of ``scan_out`` and
+``drain_data`` and in the setup of ``quad_color`` and ``fill_data``, whose
+registers now stand at the source buffers' write pins and beside the bank
+pairs. Every port meets its budget against the mean arrival at 888 ps. The
+full list comes from ``python3 scripts/compare_views.py --old views/r12 --new
+build/deep/views --new-outline``.
+
+The figures come from the whole sign-off of ``signoff/rop_deep.toml``, ``make
+deep-power`` and ``make deep-checks`` (``runs/deep_layout.rst``).

@@ -1308,6 +1308,16 @@ up to about 100 um. Their budget at placement is 588 ps, so they should not
 set the worst slack, and you judge them at placement from the timing report
 by unit before any detailed route.
 
+Against the estimates, the routed layout of release 1.6 (run record
+``deep_layout``) has 589,928 um of wire, a longest quad bus net of 63.2 um
+(the skid registers cluster by clock-gate slice), bank read pins a mean
+95.8 um (largest 140.5 um) from the lane centers, -10.2 ps of setup at
+placement on lane datapath paths, which the tree and global-route repairs
+closed, and a static drop of 1.48%. Its first routed trial, with the fill
+pins north and the drain pins south of mid-height, had 610,878 um of wire
+(run record ``deep_floorplan``). The layout has 142 spare groups against
+about 160 planned.
+
 Derivative goals
 ~~~~~~~~~~~~~~~~
 
