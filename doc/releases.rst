@@ -5,16 +5,71 @@ Releases 1.0 to 1.3 of ``rop`` share one outline, one set of pins and a
 read-to-write latency of 13 clocks. Release 1.0 is the layout of the frozen
 RTL. Release 1.1 clamps the source and constant colors of UNORM targets to
 [0, 1] ahead of the blend, as an ECO on that layout. Release 1.2 lays the
-release 1.1 function out anew with a quarter of the hold buffers and 43% less
-leakage, behind the same pins. Release 1.3 closes the release 1.1 function at
-833 ps as a drop-in for the 1.2 layout. Release 1.4 puts the release 1.1
-function at 888 ps into a wide slot with new edges and spare cells. Release
-1.5 changes the NaN rule of minimum and maximum by a metal-only ECO from
-those spares, and is not signed off. Release 1.5.1 makes the same change with
-a new metal map on the same base layers. Every release run rebuilt its layout
-from a clean clone and judged it again, and its record in ``runs/`` gives the
-reports' lines. The README gives the figures of releases 1.4 to 1.5.1 side by
-side, and the last section below those of releases 1.0 to 1.3.
+release 1.1 function out anew with a quarter of the hold buffers and 43%
+less leakage, behind the same pins. Release 1.3 closes the release 1.1
+function at 833 ps as a drop-in for the 1.2 layout. Release 1.4 puts the
+release 1.1 function at 888 ps into a wide slot with new edges and spare
+cells. Release 1.5 changes the NaN rule of minimum and maximum by a
+metal-only ECO from those spares, and is not signed off. Release 1.5.1 makes the
+same change with a new metal map on the same base layers. Release 1.6 is a
+derivative of the 1.5 function in the tall slot with a queue of 256 quads.
+Every release run rebuilt its layout from a clean clone and judged it again,
+and its record in ``runs/`` gives the reports' lines. The README gives the
+figures of releases 1.5.1 and 1.6 side by side, and the last sections below
+those of releases 1.0 to 1.5.
+
+Release 1.6
+-----------
+
+Release 1.6 is a derivative for a chip that shares each export crossbar
+port between more shader arrays. It has release 1.5's function with a queue
+of 256 quads, so that a burst of 256 quads is taken while nothing issues, in
+the tall slot at 888 ps. Its RTL is the release 1.5 copy with the patches of
+``deep/``: each source buffer is one fakeram7_256x256 and the header buffer
+one single-port fakeram_256x64, whose read-ahead moves to the even cycles
+into a next register in front of the head register, so the issue still
+comes 6 or 7 clocks after the handshake (``doc/spec.rst``, deep-queue
+derivative). Its limits are ``signoff/rop_deep.limits.toml``, and its
+configuration ``signoff/rop_deep.toml`` adds a goal of exactly 258 held
+quads, four faults of the queue and goals from the plan's estimates, set
+before the first placement. You build it with ``make deep-final``.
+
+The bench's ``draws`` run counts the quads taken while the head waits for
+its token, 258 (66 on release 1.5's copy), and ``resets`` asserts each reset
+alone with a full queue (``runs/deep_bench.rst``). The first layout missed
+its wire goal, because half of each fill and drain bus ran along the east
+strip to the far bank pair, and the second placed each half of the lines
+beside its bank pair (``runs/deep_floorplan.rst``). The final stage extracts
+again with OpenRCX, whose SPEF equals the sign-off's, where the router's
+extractor read net capacitance 10.4% high (``runs/deep_extraction.rst``).
+
+=============================== ========== ========== =============== ===========================================
+Figure                          1.2        1.6        Goal            Basis of the goal
+=============================== ========== ========== =============== ===========================================
+Setup at SS                     +21.7 ps   +18.7 ps   at least 10 ps  margin for the chip's flat timing
+Hold at FF                      +4.1 ps    +5.9 ps    at least 5 ps   margin for the chip's flat timing
+Cell area                       13,375.5   13,634     at most 13,924  release 1.2 plus 3% and the spare cells
+Power, TT, workload             69.88 mW   67.98 mW   at most 68.96   the plan's 66.95 mW plus 3%
+Wire length                     559,516 um 589,928 um at most 609,000 the plan's 580,000 um plus 5%
+Static IR drop                  2.31%      1.48%      at most 2.55%   the block's share of the 3%
+Quads held from empty           66         258        exactly 258     the interface document's count
+Read issue to write             13         13         at most 13      the unchanged issue-to-write table
+Hold buffers                    1,755      2,389      at most 3,000   the project's own bound
+SLVT share of cells             2.5%       2.6%       at most 32%     the specification's limit
+=============================== ========== ========== =============== ===========================================
+
+The figures are those of the whole run of ``signoff/rop_deep.toml`` with
+``--record`` and of ``make deep-checks`` and ``make deep-power``
+(``runs/deep_layout.rst``).
+
+Release 1.6 (tag ``v1.6``) is signed off. ``make release-1-6`` ran from a
+clean clone of ``11544d2`` beside the locked files in 3,364 s, rebuilt
+releases 1.0 to 1.5.1 to their DEF hashes, made the derivative's DEF to its
+own, and gave ``SIGNOFF PASS rop_deep: 31 passed; not applicable: frozen,
+antenna, levels`` with the lock, rebuilt and record checks passing, and every
+own check passed (``runs/release_1_6.rst``). The commits after ``11544d2`` add
+documents and records, and let ``make deep-picture`` read the derivative's
+macro views.
 
 Release 1.5.1
 -------------
@@ -397,6 +452,43 @@ project's own checks and power runs passed on the same layout
 (``runs/release_1_0.rst``). Release 1.1 adds its ECO beside the release 1.0
 sources and scripts, which stay as they were, so ``make`` still rebuilds the
 1.0 database and ``signoff/rop.toml`` still judges it.
+
+Targets and results of releases 1.4 to 1.5.1
+--------------------------------------------
+
+These columns stood in the README's table of targets until release 1.6,
+whose column took the place of releases 1.4 and 1.5 there. The Run row
+names the run and record of each release's figures, and the Source column
+the check within that run.
+
+.. csv-table::
+   :header: "Target", "Required", "Release 1.4", "Release 1.5", "Release 1.5.1", "Source"
+   :widths: 14, 12, 18, 18, 18, 12
+
+   "Run", "", "whole sign-off of the second wide layout, flow of ``a93af5e``, figures in ``runs/signoff.csv`` at ``86a66fc``, ``make wide-checks`` and ``make wide-power`` (``runs/wide_layout.rst``)", "whole sign-off of the final ECO layout, flow of ``ac85b7d``, figures in ``runs/signoff.csv`` at ``2280445``, ``make wide-eco-checks`` and ``make wide-eco-power`` (``runs/wide_eco_layout.rst``)", "whole sign-off of the 1.5.1 layout, flow of ``3d9c942``, figures in ``runs/signoff.csv`` at ``ddbd062``, ``make wide-eco2-checks`` and ``make wide-eco2-power`` (``runs/wide_eco2_layout.rst``)", ""
+   "Clock, functional mode", "888 ps at SS, 5% OCV (1.3: 833 ps)", "setup slack +22.7 ps", "setup slack -1.3 ps (open)", "setup slack +19.8 ps", "sign-offs"
+   "Hold at SS and FF", ">= 0", "+6.8 ps (FF), +27.7 ps (SS)", "+6.5 ps (FF), +28.9 ps (SS)", "+6.8 ps (FF), +28.1 ps (SS)", "sign-offs"
+   "Scan shift mode, 10 ns", ">= 0", "setup +130.7 ps, hold +6.8 ps", "setup +130.7 ps, hold +6.5 ps", "setup +130.7 ps, hold +6.8 ps", "sign-offs"
+   "Clock uncertainty", "27 ps setup, 8 ps hold", "the same", "the same", "the same", "sign-offs"
+   "Port budgets", "quad 470 ps, fill and drain 330 ps, ring 1.6 ns", "met, port skew 14.5 ps", "met, port skew 14.5 ps", "met, port skew 14.5 ps", "sign-offs"
+   "Blends a clock, full load", "2.0", "2.0", "2.0", "2.0", "sign-offs (bench)"
+   "Blends a clock, one bank / backpressure", "2.0", "2.0 / 2.0", "2.0 / 2.0", "2.0 / 2.0", "sign-offs (bench)"
+   "Blends a clock, one fill per quad", "2.0", "2.0", "2.0", "2.0", "sign-offs (bench)"
+   "Read issue to write", "at most 14 clocks (1.1: at most 13)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "13 clocks (ports), 13 over 3,232 words (own monitor)", "sign-offs (bench), read_to_write, make wide-checks, wide-eco-checks, wide-eco2-checks"
+   "Static IR drop", "3% per rail", "1.83% at 44 bumps (goal 2.55%)", "1.83% (goal 1.832%)", "1.83% (goal 1.832%)", "sign-offs"
+   "Idle power / full load, SS", "15%", "5.5% (TT 4.2%)", "5.5% (TT 4.2%)", "5.5% (TT 4.2%)", "make wide-power, wide-eco-power, wide-eco2-power"
+   "Partial load / full load, SS", "40%", "29.4% (TT 28.5%)", "29.4% (TT 28.5%)", "29.4% (TT 28.5%)", "make wide-power, wide-eco-power, wide-eco2-power"
+   "Flops behind clock gates", "90%", "98.2%, 98.9% of the functional flops", "98.2%, as 1.4", "98.2%, as 1.4", "own checks"
+   "SLVT share of cells", "32%", "2.4%", "2.4%", "2.4%", "own checks"
+   "Starting utilization, aspect", "54%, 1.5:1 tall", "54.1%, 1.499 wide", "the 1.4 layout", "the 1.4 layout", "own checks"
+   "Outline", "fixed at RTL freeze", "wide slot, die 41,246.0 um2", "wide slot, frozen check", "wide slot, frozen check", "sign-offs (goal)"
+   "Keep-out, pin edges, macro orientations", "as specified", "met for the slot's edges, also in the LEF abstract", "unchanged, frozen check", "unchanged, frozen check", "own checks"
+   "Signal layers", "M1 to M7, M8 and M9 power only", "met", "met; M1 to M6 and V1 to V5 changed, V6 to M9 held", "met; M1 to M6 and V1 to V5 changed, V6 to M9 held", "sign-offs"
+   "DRC, LVS", "no error", "0, pass", "0, pass", "0, pass", "sign-offs"
+   "Scan", "full scan, chains of one clock", "17,497 flops on 8 chains, flush passes, 137 spare flops off the chains", "the 1.4 chains, flush passes", "the 1.4 chains, flush passes", "own checks"
+   "Coverage, lines and branches", "90%", "99.4%, 98.5%", "99.4%, 98.5%", "99.4%, 98.5%", "sign-offs"
+   "Mutants, all and control", "85%, 70%", "100%, 100%", "100%, 100%, and 5 of 5 faults of the changed select", "100%, 100%, and 5 of 5 faults of the changed select", "sign-offs"
+   "Cells", "about 50,000 planned", "86,913 placed, 822 of them spare cells (77,301 after synthesis)", "86,913 placed as in 1.4, 57 spare gates used (77,234 after synthesis)", "86,913 placed as in 1.4, 59 spare gates used and 1 cell rewired in place (77,234 after synthesis)", "sign-offs"
 
 Targets and results of releases 1.0 to 1.3
 ------------------------------------------

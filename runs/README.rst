@@ -95,3 +95,5 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.6 layout", "1e928cc", "GDS, trial 2 with the final extraction by OpenRCX, DEF unchanged", "+18.7", "0", "+5.9 (FF)", "4 edges (free tracks)", "0", "cells 13,634 um2", "deep_layout.rst"
    "1.6 flow against sign-off", "0454ac8", "make deep-correlation, FAIL: 9 of 10 setup ends and the hold end within 1.15 ps, one end 8.72 ps by the router's timer", "+18.19 (flow), +18.74 (sign-off)", "n/a", "+6.71 / +5.88 (FF)", "n/a", "n/a", "n/a", "deep_layout.rst"
    "1.6 whole sign-off", "5ccd528", "whole sign-off with --record, SIGNOFF PASS (30 passed); make deep-checks PASS after 5a5e486", "+18.7", "0", "+5.9 (FF)", "n/a", "0", "cells 13,634 um2", "deep_layout.rst"
+   "CI of 1.6", "11544d2", ".ci/run from a fresh clone, empty home, 20 of 20 stages in 1,372 s beside the release run", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
+   "release 1.6", "11544d2", "clean clone beside the lock copy, make release-1-6, SIGNOFF PASS (31 passed), 8 DEFs OK, 3,364 s", "+18.7", "0", "+5.9 (FF)", "n/a", "0", "cells 13,634 um2", "release_1_6.rst"
