@@ -634,9 +634,11 @@ runs are named as in the specification.
      - Pins from release 1.0's die: ``flow/config_1_2.mk`` places every pin
        at release 1.0's coordinates, inside the derivative's larger die.
      - minor
-     - ``flow/config_deep.mk`` clears that setting and places the pins from
-       its own outline.
-     - the floorplan check of the derivative (pin sides)
+     - ``flow/config_deep.mk`` sets that hook to ``flow/pins_deep.tcl``,
+       which places every pin from the derivative's own outline and placed
+       macros before the I/O placement step.
+     - the floorplan check of the derivative (pin sides, layers and the
+       color pins at their write pins), also in CI
    * - DR-Q6
      - CI time: the derivative's mutants, coverage, synthesis and placement
        add several minutes to about 14.
