@@ -97,3 +97,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.6 whole sign-off", "5ccd528", "whole sign-off with --record, SIGNOFF PASS (30 passed); make deep-checks PASS after 5a5e486", "+18.7", "0", "+5.9 (FF)", "n/a", "0", "cells 13,634 um2", "deep_layout.rst"
    "CI of 1.6", "11544d2", ".ci/run from a fresh clone, empty home, 20 of 20 stages in 1,372 s beside the release run", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
    "release 1.6", "11544d2", "clean clone beside the lock copy, make release-1-6, SIGNOFF PASS (31 passed), 8 DEFs OK, 3,364 s", "+18.7", "0", "+5.9 (FF)", "n/a", "0", "cells 13,634 um2", "release_1_6.rst"
+   "CI after release 1.6", "1cc9b74", ".ci/run from a fresh clone, empty home, alone, 20 of 20 stages in 1,230 s (derivative's stages 362 s)", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"

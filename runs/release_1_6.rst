@@ -136,3 +136,25 @@ its lock, design, bench, coverage and mutants checks, the held-queue count
 on the release 1.5 copy (66) and its one-off check, the derivative's flow
 through placement with the floorplan and spare checks and their bad copies,
 that placement's equivalence with its RTL, and the early sign-off on it.
+
+After the records landed, ``.ci/run`` passed from a fresh clone of
+``1cc9b74`` with an empty home on the default cores, alone on the machine:
+``ci: 20 of 20 stages passed`` in 1,230 s. The stages' start times, taken
+from the log as it grew, give the derivative's five stages 362 s:
+
+======================================= ==============
+Stage                                   Time
+======================================= ==============
+``deep-function`` (model tests, lock,   159 s
+design, bench, coverage, mutants)
+``deep-held-queue``                     7 s
+``deep-place``                          41 s
+``deep-equiv``                          27 s
+``deep-early``                          128 s
+the fifteen earlier stages              about 868 s
+======================================= ==============
+
+CI thus takes about 20.5 minutes alone, 30 s over its aim of 20, and about
+23 minutes beside a release run. Every stage stays in CI. The derivative's
+layout, power runs, views, whole sign-off and own checks run only in ``make
+signoff`` and ``make release-1-6``, as those of the earlier releases do.
