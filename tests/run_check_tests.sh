@@ -260,6 +260,31 @@ expect PASS "view comparison, release 1.4 against release 1.2 on a new outline" 
   python3 scripts/compare_views.py --old views/r12 --new views/wide --threshold 5 --new-outline
 expect_message "pins changed their shapes" "view comparison, release 1.4 against release 1.2 pin for pin" \
   python3 scripts/compare_views.py --old views/r12 --new views/wide --threshold 5
+# Views of release 1.6, the deep-queue derivative in the tall slot
+expect PASS "abstract check, the committed 1.6 abstract against the tall outline" \
+  python3 scripts/check_lef.py views/deep/rop.lef
+expect PASS "timing models, the committed 1.6 SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/deep/rop_ss.lib --fast views/deep/rop_ff.lib
+expect PASS "view comparison, release 1.6 against release 1.2 on a new outline" \
+  python3 scripts/compare_views.py --old views/r12 --new views/deep --threshold 5 --new-outline
+expect FAIL "abstract check, the 1.6 abstract against the wide outline" \
+  python3 scripts/check_lef.py views/deep/rop.lef --outline wide
+
+# Flow slacks against the sign-off's at the same ends
+printf 'ends: max a/D 18.19\nends: min b/D 6.71\n' > $SCRATCH/flow_ends.txt
+printf 'ends: max a/D 18.74\nends: min b/D 5.88\n' > $SCRATCH/signoff_ends.txt
+printf 'ends: max a/D 27.46\nends: min b/D 5.88\n' > $SCRATCH/signoff_far.txt
+printf 'ends: max a/D 18.74\nends: min b/D five\n' > $SCRATCH/signoff_unread.txt
+printf 'ends: max a/D 18.74\n' > $SCRATCH/signoff_short.txt
+expect PASS "end slacks, within 2 ps" \
+  python3 scripts/compare_end_slacks.py --flow $SCRATCH/flow_ends.txt --signoff $SCRATCH/signoff_ends.txt --limit 2
+expect FAIL "end slacks, one end 9.27 ps apart" \
+  python3 scripts/compare_end_slacks.py --flow $SCRATCH/flow_ends.txt --signoff $SCRATCH/signoff_far.txt --limit 2
+expect_message "unreadable line" "end slacks, a slack that is not a number" \
+  python3 scripts/compare_end_slacks.py --flow $SCRATCH/flow_ends.txt --signoff $SCRATCH/signoff_unread.txt --limit 2
+expect_message "not timed by the sign-off" "end slacks, an end that the sign-off's timer left out" \
+  python3 scripts/compare_end_slacks.py --flow $SCRATCH/flow_ends.txt --signoff $SCRATCH/signoff_short.txt --limit 2
+
 if [ $wrong -eq 0 ]; then
   echo "check-tests: PASS $cases of $cases cases gave the expected verdict"
 else
