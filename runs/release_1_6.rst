@@ -158,3 +158,9 @@ CI thus takes about 20.5 minutes alone, 30 s over its aim of 20, and about
 23 minutes beside a release run. Every stage stays in CI. The derivative's
 layout, power runs, views, whole sign-off and own checks run only in ``make
 signoff`` and ``make release-1-6``, as those of the earlier releases do.
+
+Commit ``02a7620`` added the derivative's kept views and the end-slack
+comparison to the check tests. ``.ci/run`` from a fresh clone of it, with an
+empty home on the default cores, passed ``ci: 20 of 20 stages passed`` in
+1,179 s, with ``check-tests: PASS 78 of 78 cases gave the expected
+verdict``.
