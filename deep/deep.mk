@@ -120,9 +120,8 @@ release-1-6:
 	exit $$status
 
 # Small layout picture for the README, from the derivative's layout
-deep-picture: VALUE_CONFIG = config_deep.mk
 deep-picture: deep-final
-	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(DEEP_BUILD) RESULTS=$(DEEP_RESULTS)
+	$(MAKE) --no-print-directory image STAGE=6_final FLOW_BUILD=$(DEEP_BUILD) RESULTS=$(DEEP_RESULTS) VALUE_CONFIG=config_deep.mk
 	convert $(DEEP_BUILD)/rop_6_final.png -resize 420x -colors 64 -strip doc/images/rop_layout.png
 
 # Equivalence of the derivative's global placement with its RTL

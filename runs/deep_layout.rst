@@ -80,6 +80,10 @@ Own checks
    check_recovery: total                      2389.000 goal at most     3000.000 pass
    power_ratios: PASS at SS idle/full 6.1% (limit 15%), partial/full 29.7% (limit 40%)
 
+A partial sign-off (``--only slack,ir``) on the same layout before the
+extraction hook gave the same setup (+18.7 ps), hold (+5.9 ps at FF) and
+drop (1.48%), since the sign-off extracts for itself.
+
 Its first run stopped at the hold-buffer check, whose power table did not
 know the two new SRAM masters (``u_header_buffer.u_ram is a fakeram_256x64,
 which is neither an ASAP7 cell nor an SRAM``). ``scripts/power_classes.py``
@@ -117,6 +121,13 @@ setup lane 0 channel 0 stage 8 ``[13]``          29.02    37.74    -8.72    24.9
 setup lane 0 channel 0 stage 3 ``[33]``          29.85    30.60    -0.75    25.53
 hold quad input skid buffer ``[51]``             6.71     5.88     +0.83    7.83
 ================================================ ======== ======== ======== ========
+
+The first run of the target took the ten worst ends of each path group
+rather than of the design, and compared 30 setup ends, among them
+``scan_out[7]`` (18.42 ps apart) and three drain-buffer and scoreboard ends
+(8.3 to 8.4 ps apart), all from the same timer difference. The end selection
+in ``scripts/end_slacks.tcl`` was fixed to the design's ten worst before the
+run above.
 
 Nine of the ten setup ends and the hold end now read within 1.15 ps of the
 sign-off, where the router's extraction read them 2.1 to 12.8 ps low and the

@@ -159,8 +159,18 @@ CI thus takes about 20.5 minutes alone, 30 s over its aim of 20, and about
 layout, power runs, views, whole sign-off and own checks run only in ``make
 signoff`` and ``make release-1-6``, as those of the earlier releases do.
 
+A CI run of ``02a7620`` was started twice by mistake, and the first was
+stopped within a minute, when the second's fresh clone replaced its folder.
+It decided nothing and is not counted.
+
 Commit ``02a7620`` added the derivative's kept views and the end-slack
 comparison to the check tests. ``.ci/run`` from a fresh clone of it, with an
 empty home on the default cores, passed ``ci: 20 of 20 stages passed`` in
 1,179 s, with ``check-tests: PASS 78 of 78 cases gave the expected
 verdict``.
+
+``make deep-picture`` first left the flow's variable lookup at release
+1.0's macros in the picture's own make call, whose DEF reader then stopped on
+the derivative's SRAMs (``ODB-0421``). The README's picture had been drawn by
+hand with the lookup set; the target now passes it, and drew the same
+picture byte for byte.
