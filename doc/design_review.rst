@@ -645,8 +645,8 @@ runs are named as in the specification.
      - minor
      - One timed CI run with all of them decides what stays in CI, and the
        README says where the rest runs.
-     - the timed CI run of release 1.6: 1,230 s alone, the derivative's
-       stages 362 s, all kept in CI (``runs/release_1_6.rst``)
+     - the timed CI runs of release 1.6: 1,179 to 1,352 s alone, the
+       derivative's stages 362 s, all kept in CI (``runs/release_1_6.rst``)
    * - DR-Q7
      - When every pin is placed at the floorplan, the stock flow skips its
        first global placement, so the scan stitch that follows it finds the

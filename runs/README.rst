@@ -101,3 +101,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI of the 1.6 check tests", "02a7620", ".ci/run from a fresh clone, empty home, 20 of 20 stages in 1,179 s, check tests 78 of 78", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
    "1.6 correlation, first run", "before 0454ac8", "make deep-correlation with ten ends per path group, FAIL (30 ends, scan_out[7] 18.42 ps apart); end selection fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_layout.rst"
    "1.6 picture target", "ee2c04d", "make deep-picture FAIL (ODB-0421, release 1.0's macros in the lookup); fixed, same picture", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
+   "CI of the last 1.6 records", "73c6b23", ".ci/run from a fresh clone, empty home, alone, 20 of 20 stages in 1,352 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"

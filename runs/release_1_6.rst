@@ -169,6 +169,12 @@ empty home on the default cores, passed ``ci: 20 of 20 stages passed`` in
 1,179 s, with ``check-tests: PASS 78 of 78 cases gave the expected
 verdict``.
 
+A last ``.ci/run`` from a fresh clone of ``73c6b23``, with an empty home on
+the default cores and nothing else running, passed ``ci: 20 of 20 stages
+passed`` in 1,352 s, 173 s longer than the run of ``02a7620`` on the same
+stages. The stages' own times were not taken in this run, so the spread is
+not traced to a stage. CI therefore runs from 19.7 to 22.5 minutes alone.
+
 ``make deep-picture`` first left the flow's variable lookup at release
 1.0's macros in the picture's own make call, whose DEF reader then stopped on
 the derivative's SRAMs (``ODB-0421``). The README's picture had been drawn by
