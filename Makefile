@@ -91,6 +91,8 @@ VIEW_SDCS := $(foreach mode,func shift,$(foreach corner,ss ff,$(mode)_$(corner))
 VIEW_SDC_func ?= constraints/rop_func.sdc
 VIEW_SDC_shift ?= constraints/rop_shift.sdc
 VIEW_OUTLINE ?= tall
+# Ports whose case analysis in the functional constraints the timing models leave out, so that they get arcs
+VIEW_MODEL_FREE ?=
 views: final power
 	$(call stage,views,cat $(VIEW_SOURCES) $(STAMPS)/power.key,final,\
 		rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK) && \
@@ -137,7 +139,7 @@ $(VIEWS)/rop.lef:
 
 $(VIEWS)/rop_%.lib: $(VIEWS)/rop.v $(VIEWS)/rop.spef
 	@echo "views: timing model at $(call view_corner,$*)"
-	@VIEW_SDC=$(VIEW_SDC_func) VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@ VIEW_LIBRARY=rop_$* \
+	@VIEW_SDC=$(VIEW_SDC_func) VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@ VIEW_LIBRARY=rop_$* VIEW_MODEL_FREE="$(VIEW_MODEL_FREE)" \
 		VIEW_CORNER_NAME=$(call view_corner,$*) $(call view_timer,$*) flow/views_model.tcl $(call view_log,$(VIEW_WORK)/model_$*.log)
 	@grep "^model:" $(VIEW_WORK)/model_$*.log
 

@@ -27,6 +27,22 @@ close $in
 if {[string match *set_driving_cell* [join $kept \n]]} {
   error "$::env(VIEW_SDC) sets a driving cell in a form that can't be dropped"
 }
+
+# Free the ports that VIEW_MODEL_FREE names from their case analysis
+# The functional constraints hold scan_en low, which would leave it without arcs, while the top needs its setup
+# and hold for the test modes.
+set free {}
+if {[info exists ::env(VIEW_MODEL_FREE)]} {
+  set free $::env(VIEW_MODEL_FREE)
+}
+foreach port $free {
+  set before [llength $kept]
+  set kept [lsearch -all -inline -not -regexp $kept "^\\s*set_case_analysis\\s+\\S+\\s+\\\[get_ports \\{?$port\\}?\\\]\\s*$"]
+  if {[llength $kept] == $before} {
+    error "$::env(VIEW_SDC) holds no case analysis on $port to free"
+  }
+  puts "model: case analysis on $port left out"
+}
 set sdc [open $::env(VIEW_MODEL_SDC) w]
 puts $sdc [join $kept \n]
 close $sdc

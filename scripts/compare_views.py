@@ -73,8 +73,18 @@ def lib_arcs(path):
     return arcs
 
 
-def compare_arcs(corner, old_path, new_path, threshold, listed):
+def compare_arcs(corner, old_path, new_path, threshold, listed, added_pins):
     old, new = lib_arcs(old_path), lib_arcs(new_path)
+    added = sorted(key for key in set(new) - set(old) if key[0] in added_pins)
+    if added:
+        for pin in sorted({key[0] for key in added}):
+            related = sorted({f"{key[1]} {key[2]}" for key in added if key[0] == pin})
+            print(f"compare_views: {corner}: {pin} has new arcs, as expected: {', '.join(related)}")
+        for key in added:
+            del new[key]
+    missing = sorted(pin for pin in added_pins if not any(key[0] == pin for key in added))
+    if missing:
+        fail(f"{corner}: no new arc on {missing}, which --added-pin names")
     if set(old) != set(new):
         only_old = sorted(set(old) - set(new))[:5]
         only_new = sorted(set(new) - set(old))[:5]
@@ -118,6 +128,8 @@ def main():
     parser.add_argument("--new", required=True, help="folder with the same files of the later release")
     parser.add_argument("--threshold", type=float, default=1.0, help="list tables that moved more, in ps")
     parser.add_argument("--listed", type=int, default=20, help="most groups of moved tables to print")
+    parser.add_argument("--added-pin", action="append", default=[],
+                        help="a pin whose arcs only the later release has, such as an enable it now times")
     parser.add_argument("--new-outline", action="store_true",
                         help="the later release has another outline: compare pin names, directions and uses only")
     args = parser.parse_args()
@@ -148,7 +160,7 @@ def main():
     # Compare the timing models
     for corner in ("ss", "ff"):
         compare_arcs(corner.upper(), old / f"rop_{corner}.lib", new / f"rop_{corner}.lib", args.threshold,
-                     args.listed)
+                     args.listed, set(args.added_pin))
     print("compare_views: PASS the pins are equal; the tables above moved")
     return 0
 

@@ -269,6 +269,8 @@ expect PASS "view comparison, release 1.6 against release 1.2 on a new outline" 
   python3 scripts/compare_views.py --old views/r12 --new views/deep --threshold 5 --new-outline
 expect FAIL "abstract check, the 1.6 abstract against the wide outline" \
   python3 scripts/check_lef.py views/deep/rop.lef --outline wide
+expect_message "no new arc on ['scan_en']" "view comparison, an enable that --added-pin names with no new arc" \
+  python3 scripts/compare_views.py --old views/r12 --new views/deep --threshold 5 --new-outline --added-pin scan_en
 
 # Flow slacks against the sign-off's at the same ends
 printf 'ends: max a/D 18.19\nends: min b/D 6.71\n' > $SCRATCH/flow_ends.txt
