@@ -1035,7 +1035,10 @@ wide-eco-function: wide-eco-sources
 	signoff run signoff/rop_wide_eco.toml --only lock,design,bench -j 4 --out $(ROP_HOME)/build/ci/wide_eco_function
 
 # Continuous integration: each stage runs in turn, and the run stops at the first that fails
-CI_STAGES := model-tests check-tests function eco-function wide-eco-function wide-eco-lane ring-unit place equiv early floorplan own-checks wide-place wide-eco wide-eco2 deep-function deep-held-queue deep-place deep-equiv deep-early
+# The placements of releases 1.4 and 1.6 run in the stages of releases 1.5.2 and 1.6.1, whose flows they share.
+CI_STAGES := model-tests check-tests function eco-function wide-eco-lane ring-unit place equiv early floorplan own-checks \
+	deep-held-queue r152-function r152-late-arm r152-place r152-equiv r152-early \
+	r161-function r161-late-arm r161-place r161-equiv r161-early
 ci:
 	@count=0; \
 	for stage in $(CI_STAGES); do \
@@ -1146,8 +1149,8 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl
 
 # Whole sign-off of release 1.0, then the own checks of the targets that it does not measure, then the same for the
-# ECO of release 1.1, the layouts of releases 1.2, 1.3 and 1.4, the ECOs of releases 1.5 and 1.5.1 and the layout
-# of release 1.6: make signoff
+# ECO of release 1.1 and the layouts of releases 1.2, 1.3, 1.4, 1.6, 1.5.2 and 1.6.1: make signoff
+# The metal ECOs of releases 1.5 and 1.5.1 are left out, since release 1.5.2 lays their function out anew.
 # SIGNOFF_ARGS=--release for a release
 SIGNOFF_ARGS ?=
 signoff: final views check-floorplan
@@ -1163,9 +1166,9 @@ signoff: final views check-floorplan
 	$(MAKE) --no-print-directory r12-signoff || status=1; \
 	$(MAKE) --no-print-directory r13-signoff || status=1; \
 	$(MAKE) --no-print-directory wide-signoff || status=1; \
-	$(MAKE) --no-print-directory wide-eco-signoff || status=1; \
-	$(MAKE) --no-print-directory wide-eco2-signoff || status=1; \
 	$(MAKE) --no-print-directory deep-signoff || status=1; \
+	$(MAKE) --no-print-directory r152-signoff || status=1; \
+	$(MAKE) --no-print-directory r161-signoff || status=1; \
 	echo "signoff: the eight releases took $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -1220,3 +1223,4 @@ lane-counts:
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(STAMPS)
 include deep/deep.mk
+include core_reset/r152.mk core_reset/r161.mk
