@@ -185,8 +185,9 @@ runs are named as in the specification.
    * - DR-18
      - The ring node's wait for the acknowledge to fall before a new
        request is never run at the block's clocks, so a node that skipped
-       it would pass every test while a slower core clock, which the
-       crossing allows, copies a changing shadow.
+       it would pass every test while a slower core clock copies a
+       changing shadow. Such clocks are outside the block's rule, since the
+       ring clock period must be more than three core clock periods.
      - moderate
      - The ring unit bench gained eight runs with the core clock at 10.4
        to 18.3 ns and arms sent back to back. 334 of 640 arms waited, and
@@ -624,8 +625,8 @@ runs are named as in the specification.
        ``rop_deep``
    * - DR-Q4
      - A burst at one quad a clock: the queue is written in odd cycles only,
-       so ``quad_ready`` falls every other cycle from the third quad on at
-       any depth.
+       so after the first two or three quads ``quad_ready`` falls every
+       other cycle at any depth.
      - minor
      - The interface and integration documents give the port's rate, and
        the testbench offers the held burst at one quad every two clocks.
@@ -679,3 +680,54 @@ runs are named as in the specification.
        8.72 ps low in the router's timer on the same files.
      - ``make deep-correlation``; run records ``deep_extraction`` and
        ``deep_layout``
+   * - DR-C1
+     - A core reset alone while the last byte of an arm is held upstream:
+       the arm reaches the core after the release window, waits for a quad
+       of its token, which the reset dropped, and keeps ``ring_in_ready``
+       low, so the next draw's arm is never taken and the ring stops.
+     - serious
+     - From releases 1.5.2 and 1.6.1 on, the core also releases a waiting
+       arm while ``active_valid`` is low and the head quad carries another
+       token (specification, resets).
+     - the ``resets`` run of ``rop_1_5_2`` and ``rop_1_6_1``, which begins
+       with that input; ``make r152-late-arm-r151`` and
+       ``r161-late-arm-r16``, in which it stops on releases 1.5.1 and 1.6;
+       the fault ``core_reset_no_stale_release``
+   * - DR-C2
+     - A release rule that also frees an arm which a later quad still
+       needs would drop that draw's state.
+     - serious
+     - The rule holds only from a core reset to the first copy, and only
+       for an arm whose token differs from the head quad's. Draws are
+       armed in the order of their quads, so such an arm has no quad left
+       (specification, resets).
+     - the twelve runs of both releases, among them ``draws`` and
+       ``resets``, in which arms wait for their quads and quads for their
+       arms
+   * - DR-C3
+     - ``scan_en`` is held by case analysis in both modes, so no path
+       through its enable tree is timed and the timing models give it no
+       arc.
+     - serious
+     - The shift constraints of releases 1.5.2 and 1.6.1 time it with the
+       shift mode's 4 ns input budget and 0 ps hold budget, and the timing
+       models are written without its case analysis.
+     - the ``slack`` check of ``rop_1_5_2`` and ``rop_1_6_1`` in the shift
+       mode at SS, TT and FF; ``compare_views.py --added-pin scan_en`` in
+       ``make r152-checks`` and ``r161-checks``
+   * - DR-C4
+     - Freed, ``scan_en`` starts at ``clk`` and falls under the
+       acknowledge synchronizer's 888 ps bound from ``clk``, which missed
+       by 3.58 ns at FF on the release 1.6 layout.
+     - serious
+     - Both exceptions of that crossing name the first stage's data pin.
+     - the ``slack`` and ``exceptions`` checks of ``rop_1_5_2`` and
+       ``rop_1_6_1``
+   * - DR-C5
+     - Hold at the scan input ports depends on the sign-off's reference pin
+       for the mean clock arrival. Release 1.5.2's first layout, with
+       release 1.4's 11 ps margin, read +2.7 ps at FF from ``scan_in[2]``.
+     - moderate
+     - Release 1.5.2 lays out with a 15 ps hold margin.
+     - the ``slack`` and ``goals`` checks of ``rop_1_5_2``; run record
+       ``core_reset_mend``

@@ -64,7 +64,8 @@ The two clocks meet only in the arm handshake. The ring node raises a level
 request that a two-flop synchronizer samples on ``clk``, and the core answers
 with a level acknowledge that a two-flop synchronizer samples on
 ``ring_clk``. The shadow state that the core copies holds still from the
-request until the acknowledge. Any ratio of the two clocks is allowed. Every
+request until the acknowledge. The ring clock period must be more than three
+core clock periods (2.67 ns at 888 ps). Every
 slice on the ring must get the same ``ring_clk``, because the ring hops
 between slices are timed on it.
 
@@ -90,6 +91,13 @@ output with at least 5 fF, as the block was timed that way. The stand-alone
 SDC of each mode in the hand-off views gives these budgets as numbers, with
 the latency that they assume.
 
+In the shift mode both clocks run at 10 ns, and every port has 4 ns in and
+out and a hold budget of 0 ps. In releases 1.5.2 and 1.6.1 that includes
+``scan_en``, on ``clk``, which the shift mode times through the block's
+enable tree to every scan flop and clock gate, and the timing models carry
+its setup and hold arcs to both clocks. Up to release 1.6 ``scan_en`` is held
+in both modes, so it has no timed path and no arc in those models.
+
 Resets
 ------
 
@@ -98,12 +106,21 @@ power-up and hold each low for at least four cycles of its own clock. Either
 can be asserted alone:
 
 - After a core reset (``rst_n``), arm again. The shadow keeps its fields, so
-  an arm packet with the next draw's token is enough. Quads, fills and
+  an arm packet with the next draw's token is enough. Any token can be armed
+  after it, the one active before the reset included. Quads, fills and
   drains that had not left the block are lost, and lines that had a quad or
-  a fill in progress must be filled again before use.
-- After a ring reset (``ring_rst_n``), send the state of every target again
-  and arm it with a new token, because the shadow is cleared. The active
-  draw carries on.
+  a fill in progress must be filled again before use. In releases 1.5.2 and
+  1.6.1 this holds whatever the timing of an arm that was on the ring at the
+  reset. In releases 1.0 to 1.6 such an arm can be kept and hold the ring
+  (``doc/interface.rst``, resets), so reset the core only while no arm is on
+  its way to the slice, or reset the ring of every slice and the
+  configuration source with it.
+- After a ring reset (``ring_rst_n``), send the state of the last draw that
+  you armed before the reset again, arm its token again, because its quads
+  may be waiting for it, and go on with the next draw. The shadow is
+  cleared, and the active draw carries on. Assert ``ring_rst_n`` only when no
+  byte sent before it can reach the slice after it, for example for every
+  slice and the configuration source together.
 
 While a reset is low, the ports that it covers take no transfer.
 
@@ -215,7 +232,8 @@ Scan
 Scan is full. Every flop is a scan flop with its scan input muxed in front of
 its data input, and ``scan_en`` high selects it and opens every clock gate.
 The chains invert at each flop, because the scan flop has only an inverted
-output. Shift both clocks at 10 ns with ``scan_en`` high.
+output. Shift both clocks at 10 ns with ``scan_en`` high, and lower it within
+its budget before each capture edge (port budgets).
 
 ======= ============ ====== ==========================
 Chain   Clock        Flops  Ports
@@ -272,6 +290,66 @@ they hold for this layout only. The views stage reads each file back on the
 routed netlist and fails on any error or warning. The abstract and both timing
 models are also kept in ``views/``, and the sign-off's rebuilt check proves
 them equal to the ones built from the layout that it judges.
+
+Releases 1.5.2 and 1.6.1, core reset mend
+-----------------------------------------
+
+Releases 1.5.2 and 1.6.1 give the chip the functions of releases 1.5.1 and
+1.6, each in a new layout of its own slot, signed off as ``rop_1_5_2`` and
+``rop_1_6_1``. ``make r152-final`` and ``make r161-final`` build them, and
+``make r152-views`` and ``make r161-views`` write their views into
+``build/r152/views`` and ``build/r161/views``. The LEF abstracts, both
+timing models and the spare listings are kept in ``views/r152`` and
+``views/r161``. Pins, outline, keep-out, grid, bumps, ports, their budgets,
+the uncertainty and the modes are those of releases 1.4 and 1.6, and so is
+every pin's shape, so each drops into its predecessor's place.
+
+Two things change at the ports. After a core reset alone, the next draw runs
+for any timing of an arm that was on the ring at the reset (``Resets``
+above). ``scan_en`` is timed in the shift mode with that mode's budgets on
+``clk``, and the timing models carry its setup and hold arcs to both clocks.
+The first entries of their tables, at the smallest input slew, are:
+
+=================== ========= ========= ========= =========
+``scan_en`` arc     1.5.2 SS  1.5.2 FF  1.6.1 SS  1.6.1 FF
+=================== ========= ========= ========= =========
+setup to ``clk``    337 ps    170 ps    316 ps    164 ps
+hold to ``clk``     18 ps     20 ps     49 ps     36 ps
+setup to ring_clk   307 ps    148 ps    392 ps    202 ps
+hold to ring_clk    -71 ps    -13 ps    -94 ps    -39 ps
+=================== ========= ========= ========= =========
+
+Every other table of the models moved, because every path inside is new.
+Against releases 1.5.1 and 1.6 the largest moves at SS are 335 ps in the
+output transition of ``scan_out`` at its largest load in release 1.5.2, and
+371 ps in the minimum period of ``ring_clk`` in release 1.6.1 (1,527 ps
+against 1,155 ps, well inside its 4 ns period). Every port meets its budget
+against the mean arrival at 888 ps. Re-time the chip with the new models,
+since no table carries over.
+
+=============================== ======================== ========================
+Figure                          1.5.2 (1.5.1)            1.6.1 (1.6)
+=============================== ======================== ========================
+Setup at SS                     +23.5 ps (+19.8 ps)      +32.5 ps (+18.7 ps)
+Hold at FF                      +9.3 ps (+6.8 ps)        +5.0 ps (+5.9 ps)
+Shift mode setup at SS          +73.4 ps (+130.7 ps)     +108.9 ps (+86.7 ps)
+Mean ``clk`` arrival at SS, TT  268, 193 and 151 ps      329, 242 and 192 ps
+and FF                          (260, 187 and 147 ps)    (324, 240 and 192 ps)
+Port registers from the mean    9.6 ps (14.5 ps)         18.6 ps (33.9 ps)
+Cell area                       13,525 um2 (13,546 um2)  13,906 um2 (13,634 um2)
+Hold buffers                    1,372 (2,024)            2,032 (2,389)
+Power at TT, workload, total    69.73 mW (69.48 mW)      67.67 mW (67.98 mW)
+Standard cells, full load, TT   44.25 mW (43.99 mW)      45.22 mW (45.52 mW)
+Static IR drop                  1.83% (1.83%)            1.51% (1.48%)
+Wire length                     542,182 um (558,606 um)  577,251 um (589,928 um)
+=============================== ======================== ========================
+
+Release 1.5.2's layout takes a hold margin of 15 ps, where release 1.4's
+took 11 ps (``runs/core_reset_mend.rst``). The figures come from the whole
+sign-offs of ``signoff/rop_1_5_2.toml`` and ``signoff/rop_1_6_1.toml`` with
+``--record``, from ``make r152-checks``, ``make r161-checks``, ``make
+r152-power`` and ``make r161-power``, and from the timing models in
+``views/r152`` and ``views/r161``.
 
 Release 1.1
 -----------
@@ -710,10 +788,11 @@ depth). The crossbar can therefore send a burst of up to 258 quads to a slice
 whose head quad waits for its draw's state without seeing ``quad_ready``
 fall, against 66 in releases 1.0 to 1.5.1. The port still takes at most one
 quad every two clocks on average, so a burst offered at one quad a clock
-sees ``quad_ready`` low in every other cycle from its third quad on, at any
-depth. When the queue is full, ``quad_ready`` rises again two clocks after
-the head quad issues. A quad offered to an idle slice issues 6 or 7 clocks
-after its transfer, as before.
+is taken at that rate for its first two or three quads, and then sees
+``quad_ready`` low in every other cycle, at any depth. When the queue is
+full, ``quad_ready`` rises again two clocks after the head quad issues. A
+quad offered to an idle slice issues 6 or 7 clocks after its transfer, as
+before.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

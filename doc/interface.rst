@@ -33,6 +33,7 @@ reset is released, every ready and valid output of the ports that it covers
 is low.
 
 In the scan shift mode both clocks run at 100 MHz and ``scan_en`` is high.
+It falls before each capture edge and rises before the next shift edge.
 
 Ports
 -----
@@ -108,20 +109,21 @@ Quad port rate and queue depth
 The quad port lands in a two-entry input buffer in front of the quad queue,
 and the queue is written only in every second clock. The port therefore
 takes at most one quad every two clocks on average. A burst offered at one
-quad a clock is taken at that rate for its first two quads, and from the
-third quad on ``quad_ready`` is low in every other cycle, at any queue depth.
+quad a clock is taken at that rate for its first two or three quads,
+depending on the clock phase of the first, and then ``quad_ready`` is low in
+every other cycle, at any queue depth.
 
-The queue holds 64 quads in releases 1.0 to 1.5.1 and 256 quads in release
-1.6, the deep-queue derivative. A quad stays in the queue until it issues.
-When no quad can issue, for example because the head quad's token has not
-been armed on the ring, the block takes quads until the queue and the input
-buffer are full:
+The queue holds 64 quads in releases 1.0 to 1.5.2 and 256 quads in releases
+1.6 and 1.6.1, the deep-queue derivative. A quad stays in the queue until it
+issues. When no quad can issue, for example because the head quad's token
+has not been armed on the ring, the block takes quads until the queue and
+the input buffer are full:
 
 ============== ============ =========================================
 Release        Queue depth  Quads taken from empty while none issues
 ============== ============ =========================================
-1.0 to 1.5.1   64           66
-1.6            256          258
+1.0 to 1.5.2   64           66
+1.6, 1.6.1     256          258
 ============== ============ =========================================
 
 ``quad_ready`` is high in the cycle of the last of these transfers and low
@@ -132,7 +134,7 @@ as long as quads issue at that rate.
 
 A quad offered to an idle block with an empty queue issues 6 or 7 clocks
 after its transfer, when its token is active and nothing else holds it, in
-every release.
+every release. No quad issues sooner than 6 clocks after its transfer.
 
 Cache lines, fills and drains
 -----------------------------
@@ -164,7 +166,8 @@ earlier fill is waiting.
 A drain carries the line as it stands after the quad's blend, with every
 pixel that the quad did not write. Drains leave in the order that their quads
 were issued. While ``drain_ready`` is low, the block keeps blending until its
-ten-entry drain buffer is full, and then stops issuing quads.
+ten-entry drain buffer is full, and then stops issuing quads, except dropped
+quads, which need no entry.
 
 Configuration ring
 ------------------
@@ -377,22 +380,37 @@ A core reset (``rst_n``) alone empties the quad queue, the fill buffer,
 the blend pipeline and the drain buffer. Transfers that had completed on
 ``quad``, ``fill`` or ``drain`` before the reset are lost unless they had
 drained. The active state becomes invalid, so no quad issues until the ring
-arms a token again. An arm that was waiting for the core, or that reaches
-it within three core clocks after the reset ends, is released without a
-copy. Cache lines that had a quad or a fill in progress at the reset hold
-undefined data until they are filled again. Other lines keep their data.
-After power-up every line is undefined, so the L2 must fill a line before
-the first quad that uses it.
+arms a token again. Any token can then be armed, the one that was active
+before the reset included. Cache lines that had a quad or a fill in progress
+at the reset hold undefined data until they are filled again. Other lines
+keep their data. After power-up every line is undefined, so the L2 must fill
+a line before the first quad that uses it.
+
+An arm whose bytes were on the ring at a core reset may be released by the
+reset without a copy, or kept. In releases 1.5.2 and 1.6.1 which of the two
+happens is free, because the first quad to reach the head of the queue after
+the reset settles a kept arm: the arm is copied if the quad carries its
+token and released without a copy if it carries another. Either way the next
+draw runs when you arm its token and send its quads, and so does the draw
+that the reset dropped when you arm its token again and send its quads
+again. In releases 1.0 to 1.6 a kept arm waits for a quad of its own token,
+and ``ring_in_ready`` stays low until then, so no later arm is taken and the
+slices behind this one on the ring stop too. Which of the two happens there
+depends on when the core sees the arm's request, which the ports do not
+show, so reset the core in those releases only as the integration notes say.
 
 A ring reset (``ring_rst_n``) alone drops a partly received packet and the
 bytes held in the ring node, and clears every shadow field. An arm that the
 core has not copied yet is withdrawn. The active state is not touched, so
 quads of the active draw keep issuing.
 
-In the first cycle after either reset ends, a transfer that you offer is
-taken as soon as the block raises its ready.
+``quad_ready`` and ``fill_ready`` rise at the second ``clk`` edge that
+samples ``rst_n`` high, and ``ring_in_ready`` at the first ``ring_clk`` edge
+that samples ``ring_rst_n`` high. A transfer offered from then on is taken.
 
-The ring node withdraws an open arm in the first cycle of a ring reset and
-clears the shadow one ring clock later, so a copy that the core has already
-started never reads a partly cleared shadow. This needs a ring clock period
-of more than three core clocks, which the 4 ns ring clock gives.
+The ring node withdraws an open arm at the second ``ring_clk`` edge that
+samples ``ring_rst_n`` low, and the core can still copy it until three core
+clocks after that edge. The node clears the shadow one ring clock later, so
+a copy that the core has already started never reads a partly cleared
+shadow. This needs a ring clock period of more than three core clocks, which
+the 4 ns ring clock gives.

@@ -98,7 +98,7 @@ The head quad issues in an even cycle when all of these hold:
 - The active state is valid and carries the quad's token.
 - No quad of its line is in flight, and no accepted fill of its line is
   waiting or being written.
-- A drain credit is free.
+- A drain credit is free (a dropped quad needs none).
 - The fill starvation guard is not holding issue.
 - No shadow copy takes place in that cycle.
 
@@ -335,9 +335,9 @@ for the lanes to empty. When the arm is already waiting in the shadow as
 the first quad of the new draw reaches the head, the core copies the shadow
 in one clock in which nothing issues. The switch then costs at most one
 issue slot, and a draw of 64 quads a slice takes 130 clocks instead of 128
-(1.97 blends a clock). When the arm comes later, the quad waits up to one
-ring clock for the request after the arm's last byte, and two to three core
-clocks for the synchronizer.
+(1.97 blends a clock). When the arm comes later, the request rises two ring
+clocks after the ``ring_in`` transfer of the arm's last byte, later while the
+forward buffer is full, and the synchronizer adds two to three core clocks.
 
 Queue
 ~~~~~
@@ -424,8 +424,20 @@ flops in an idle stage are reset too. Data-path registers have no reset.
 Every valid, pointer, counter, state and handshake register has one.
 
 A core reset alone clears ``active_valid`` and sets ``arm_acknowledge`` to
-the synchronized request. An open arm is thereby released without a copy,
-and the ring moves on.
+the synchronized request until three clocks after the reset, while the
+synchronizer, which the reset also clears, shows the request again. An open
+arm is thereby released without a copy, and the ring moves on.
+
+An arm whose request reaches the core later than that was kept in releases
+1.0 to 1.6, and waited for a quad of its token, which the reset had dropped.
+From releases 1.5.2 and 1.6.1 on the core also releases a waiting arm while
+``active_valid`` is low and the head quad carries another token. Draws are
+armed in the order of their quads, so such an arm belongs to a draw whose
+quads were accepted before the reset. Any quad of its draw sent after the
+reset would stand in the queue ahead of the head quad, and an arm that a
+later quad still needs has a token equal to the head quad's, or is not on
+the ring yet. ``active_valid`` is low only from a core reset to the first
+copy, so the rule changes nothing in normal operation.
 
 A ring reset alone clears ``arm_request`` in its first cycle and the shadow
 fields and token one ring clock later. The core may still copy until its
@@ -1348,6 +1360,77 @@ Goal                                 Bound       Basis
 The Liberty views of both new macros charge their clock pin 1.345 pJ an
 edge, 3.03 mW at 1.126 GHz, above the specification's 2 mW a buffer, so the
 IR analysis adds no ``macro_mw`` to any macro.
+
+Core reset mend
+---------------
+
+Releases 1.5.2 and 1.6.1 carry the release 1.5.1 and 1.6 functions with two
+mends, and each is laid out once, anew, by its release's own flow. The
+first mend is the release of an arm that the core reset has left without
+quads (resets, above). It adds one comparison and one gate to the target
+state, and the existing comparison of the head quad's token with the shadow
+token serves it. The second times ``scan_en`` in the shift mode.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.6 both modes held ``scan_en`` by case analysis, so no path
+from the port through the enable tree to the scan flops and clock gates was
+timed. The shift constraints of releases 1.5.2 and 1.6.1
+(``rop_shift_1_5_2.sdc`` and ``rop_deep_shift_1_6_1.sdc``) leave it free
+and give it the 4 ns input budget of every shift-mode port, with a hold
+budget of 0 ps, on ``clk``. The shift mode then also times the capture
+paths at 10 ns, so it covers the stuck-at test's capture cycle as well. The
+functional mode still holds ``scan_en`` low, as the mode defines.
+
+Freed, ``scan_en`` also starts at ``clk``, and so it fell under the
+functional bound of the acknowledge synchronizer (``set_max_delay 888
+-from clk`` to its first stage). Both exceptions of that crossing now name
+the first stage's data pin, and its scan enable pin keeps its own checks.
+Measured on the routed release 1.6 database with the flow's extraction, the
+path from ``scan_en`` to that pin was 3.58 ns over the 888 ps bound at FF
+before the change. After it, ``scan_en`` meets hold by +120.6 ps at FF and
++254 ps at SS through five buffer levels, and the shift mode's worst setup
+and hold are +76.4 ps and +6.7 ps, the crossings' 888 ps bound and the
+functional hold paths, which the shift mode now times as well.
+
+The timing models of both releases are written with ``scan_en`` freed from
+the functional case analysis, so they carry its setup and hold arcs to
+``clk`` and ``ring_clk``. No other table moved on the release 1.6 layout
+when the model was written that way.
+
+Mend estimates and goals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release's netlist differs from its predecessor's by a few dozen cells:
+for release 1.5.2 the minimum and maximum select of release 1.5, which
+synthesis now maps with the rest, and for both the arm release. The layouts
+run the flows of releases 1.4 and 1.6, so their figures are expected within
+the spread of a new placement of those flows, and the goals are those of
+releases 1.4 and 1.6 with the same bases
+(``signoff/rop_1_5_2.toml``, ``signoff/rop_1_6_1.toml``):
+
+=================================== ================ ============ ================ ============
+Figure                              Release 1.4      1.5.2 goal   Release 1.6      1.6.1 goal
+=================================== ================ ============ ================ ============
+setup at SS                         +22.7 ps         >= +10 ps    +18.7 ps         >= +10 ps
+hold at FF                          +6.8 ps          >= +5 ps     +5.9 ps          >= +5 ps
+cell area                           13,546 um2       <= 13,902    13,634 um2       <= 13,924
+power at TT, workload               69.47 mW         <= 71.98     67.98 mW         <= 68.96
+wire length                         557,149 um       <= 609,000   589,928 um       <= 609,000
+static IR drop                      1.83%            <= 2.55%     1.48%            <= 2.55%
+read-to-write clocks                13               <= 13        13               <= 13
+quads held from empty               66                            258              258 exactly
+=================================== ================ ============ ================ ============
+
+Hold at FF carries the least room, since release 1.6 had 0.9 ps above its
+goal. Release 1.5.2's first layout, with release 1.4's 11 ps hold margin,
+read +2.7 ps at FF on the path from ``scan_in[2]``, whose input delay counts
+from the reference pin that the sign-off picks on the final layout, 8.3 ps
+below the margin. Its layout therefore takes a 15 ps margin, the 5 ps goal
+plus that loss and 1 ps for its spread. Each release's ``resets`` run begins with the late arm of section
+resets, and each sign-off adds the fault ``core_reset_no_stale_release``,
+the mend left out, which the bench must catch.
 
 Power workloads and targets
 ---------------------------
