@@ -13,10 +13,70 @@ cells. Release 1.5 changes the NaN rule of minimum and maximum by a
 metal-only ECO from those spares, and is not signed off. Release 1.5.1 makes the
 same change with a new metal map on the same base layers. Release 1.6 is a
 derivative of the 1.5 function in the tall slot with a queue of 256 quads.
-Every release run rebuilt its layout from a clean clone and judged it again,
-and its record in ``runs/`` gives the reports' lines. The README gives the
-figures of releases 1.5.1 and 1.6 side by side, and the last sections below
-those of releases 1.0 to 1.5.
+Releases 1.5.2 and 1.6.1 lay out the functions of releases 1.5.1 and 1.6
+anew, with a mend of the core reset and with ``scan_en`` timed. Every
+release run rebuilt its layout from a clean clone and judged it again, and
+its record in ``runs/`` gives the reports' lines. The README gives the
+figures of releases 1.5.2 and 1.6.1 side by side, and the sections below
+those of releases 1.0 to 1.6.
+
+Releases 1.5.2 and 1.6.1
+------------------------
+
+Releases 1.5.2 and 1.6.1 mend two faults of releases 1.5.1 and 1.6, each in
+one new layout. After a core reset alone, an arm whose last byte reached the
+core after the reset's release window waited for a quad of its token, which
+the reset had dropped, and held ``ring_in_ready`` low, so the ring stopped.
+The core now also releases a waiting arm while no state is active and the
+head quad carries another token (``doc/spec.rst``, resets). ``scan_en`` was
+held by case analysis in both modes, so its enable tree was never timed. The
+new shift constraints time it with that mode's budgets, and the timing
+models carry its arcs (``doc/spec.rst``, core reset mend).
+
+Release 1.5.2 is the release 1.5 function with the mend, from the patches of
+``eco/``, ``eco_minmax/`` and ``core_reset/``, laid out by release 1.4's
+flow in the wide slot with a hold margin of 15 ps. Its select of minimum and
+maximum is synthesized with the rest of the lane, where releases 1.5 and
+1.5.1 built it from spare gates. Release 1.6.1 is release 1.6's function
+with the mend, laid out by release 1.6's flow. Their configurations,
+``signoff/rop_1_5_2.toml`` and ``signoff/rop_1_6_1.toml``, take the goals
+of releases 1.4 and 1.6 and add the fault ``core_reset_no_stale_release``.
+The bench's ``resets`` run now begins with the input that stopped the ring.
+It stops after that input's first 20 quads on releases 1.5.1 and 1.6 (``make
+r152-late-arm-r151``, ``make r161-late-arm-r16``) and passes on both new
+releases (``runs/core_reset_mend.rst``).
+
+=============================== ========== ========== ========== ========== ===================
+Figure                          1.5.1      1.5.2      1.6        1.6.1      Goal (1.5.2, 1.6.1)
+=============================== ========== ========== ========== ========== ===================
+Setup at SS                     +19.8 ps   +23.5 ps   +18.7 ps   +32.5 ps   at least 10 ps
+Hold at FF                      +6.8 ps    +9.3 ps    +5.9 ps    +5.0 ps    at least 5 ps
+Cell area, um2                  13,546     13,525     13,634     13,906     13,902, 13,924
+Power, TT, workload             69.48 mW   69.73 mW   67.98 mW   67.67 mW   71.98, 68.96 mW
+Wire length                     558,606 um 542,182 um 589,928 um 577,251 um at most 609,000
+Static IR drop                  1.83%      1.83%      1.48%      1.51%      at most 2.55%
+Read issue to write             13         13         13         13         at most 13
+Hold buffers                    2,024      1,372      2,389      2,032      at most 3,000
+SLVT share of cells             2.4%       2.3%       2.6%       2.9%       at most 32%
+=============================== ========== ========== ========== ========== ===================
+
+The figures of the new releases are those of the whole runs of their
+configurations with ``--record`` and of ``make r152-checks``, ``make
+r161-checks``, ``make r152-power`` and ``make r161-power``
+(``runs/core_reset_mend.rst``). Release 1.6.1 has 597 more cells than
+release 1.6 after synthesis, for 40 um2, and 272 um2 more cell area after
+layout. Where the flow's repairs added the rest was not broken down.
+
+Both whole sign-offs of the working tree passed: ``SIGNOFF PASS rop_1_5_2:
+30 passed`` and ``SIGNOFF PASS rop_1_6_1: 30 passed``, each with ``frozen``,
+``antenna`` and ``levels`` not applicable and ``record`` writing its rows.
+``make release-1-6-1`` judges both from a clean clone.
+
+The metal ECOs of releases 1.5 and 1.5.1 (``flow/eco_minmax.tcl``,
+``flow/eco_minmax_route.tcl``, ``flow/eco_minmax_db.tcl`` and the gate maps
+in ``eco_minmax/``) stay in the tree for those releases, outside ``make
+signoff`` and CI. They run at tag ``v1.6`` (commit ``1cc9b74``), whose
+``make signoff`` and ``make layouts-1-6`` build them to their DEF hashes.
 
 Release 1.6
 -----------

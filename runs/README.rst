@@ -102,3 +102,10 @@ of the last whole sign-off run, written by its ``--record`` option.
    "1.6 correlation, first run", "before 0454ac8", "make deep-correlation with ten ends per path group, FAIL (30 ends, scan_out[7] 18.42 ps apart); end selection fixed", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "deep_layout.rst"
    "1.6 picture target", "ee2c04d", "make deep-picture FAIL (ODB-0421, release 1.0's macros in the lookup); fixed, same picture", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
    "CI of the last 1.6 records", "73c6b23", ".ci/run from a fresh clone, empty home, alone, 20 of 20 stages in 1,352 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6.rst"
+   "1.5.2 and 1.6.1 late arm", "61c0968", "resets run, FAIL on the RTL of 1.5.1 and 1.6 (watchdog after 20 quads), PASS on 1.5.2 and 1.6.1", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "core_reset_mend.rst"
+   "1.5.2 first layout", "before 61c0968", "GDS, slack check; hold at FF under its goal, margin raised", "+26.5", "0", "+2.7 (FF)", "n/a", "n/a", "n/a", "core_reset_mend.rst"
+   "1.5.2 second layout", "61c0968", "GDS, slack check", "+23.5", "0", "+9.3 (FF)", "12 edges (free tracks)", "0", "n/a", "core_reset_mend.rst"
+   "1.6.1 layout", "61c0968", "GDS, slack check, same DEF before and after the bench change", "+32.5", "0", "+5.0 (FF)", "1 edge (free tracks)", "0", "n/a", "core_reset_mend.rst"
+   "1.6.1 sign-off", "61c0968 with views/r161", "whole sign-off with --record, PASS; own checks and power PASS", "+32.5", "0", "+5.0 (FF)", "n/a", "0", "cells 13,906 um2", "core_reset_mend.rst"
+   "1.5.2 sign-off", "f7371c1 with views/r152", "whole sign-off with --record, PASS; own checks and power PASS", "+23.5", "0", "+9.3 (FF)", "n/a", "0", "cells 13,525 um2", "core_reset_mend.rst"
+   "CI of 1.5.2 and 1.6.1", "f7371c1", ".ci/run from a fresh clone, empty home, on cores 8 to 14 beside the 1.5.2 sign-off, 22 of 22 stages in 1,845 s", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "core_reset_mend.rst"

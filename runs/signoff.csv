@@ -74,6 +74,57 @@ rop_1_2,setup_slack_ns,0.021738
 rop_1_2,synth_cells,77301
 rop_1_2,timed_endpoints,73308
 rop_1_2,wire_length_um,559516
+rop_1_5_2,bench_backpressure_blends_per_clock,2
+rop_1_5_2,bench_blends_per_clock,2
+rop_1_5_2,bench_cycles,4625
+rop_1_5_2,bench_draw_switch_clocks,2
+rop_1_5_2,bench_draw_switch_worst_clocks,2
+rop_1_5_2,bench_fill_stream_blends_per_clock,2
+rop_1_5_2,bench_fill_wait_worst_clocks,2
+rop_1_5_2,bench_one_bank_blends_per_clock,2
+rop_1_5_2,bench_partial_blends_per_clock,0.5
+rop_1_5_2,bench_read_to_write_worst_clocks,13
+rop_1_5_2,bench_window_end_ns,3676.3
+rop_1_5_2,bench_window_start_ns,1191.7
+rop_1_5_2,cell_area_um2,13525.2
+rop_1_5_2,core_area_um2,39475.4
+rop_1_5_2,die_area_um2,41246
+rop_1_5_2,excepted_endpoints,3472
+rop_1_5_2,exceptions,13
+rop_1_5_2,hold_slack_ns,0.009318
+rop_1_5_2,max_delays_ns,0.888
+rop_1_5_2,period_ns,0.888
+rop_1_5_2,power_mw,69.7254
+rop_1_5_2,setup_slack_ns,0.023525
+rop_1_5_2,synth_cells,77248
+rop_1_5_2,timed_endpoints,91150
+rop_1_5_2,wire_length_um,542182
+rop_1_6_1,bench_backpressure_blends_per_clock,2
+rop_1_6_1,bench_blends_per_clock,2
+rop_1_6_1,bench_cycles,4625
+rop_1_6_1,bench_draw_switch_clocks,2
+rop_1_6_1,bench_draw_switch_worst_clocks,2
+rop_1_6_1,bench_fill_stream_blends_per_clock,2
+rop_1_6_1,bench_fill_wait_worst_clocks,2
+rop_1_6_1,bench_one_bank_blends_per_clock,2
+rop_1_6_1,bench_partial_blends_per_clock,0.5
+rop_1_6_1,bench_queue_held_quads,258
+rop_1_6_1,bench_read_to_write_worst_clocks,13
+rop_1_6_1,bench_window_end_ns,3676.3
+rop_1_6_1,bench_window_start_ns,1191.7
+rop_1_6_1,cell_area_um2,13906.2
+rop_1_6_1,core_area_um2,44995.3
+rop_1_6_1,die_area_um2,46884.4
+rop_1_6_1,excepted_endpoints,3492
+rop_1_6_1,exceptions,13
+rop_1_6_1,hold_slack_ns,0.005014
+rop_1_6_1,max_delays_ns,0.888
+rop_1_6_1,period_ns,0.888
+rop_1_6_1,power_mw,67.6652
+rop_1_6_1,setup_slack_ns,0.032463
+rop_1_6_1,synth_cells,77814
+rop_1_6_1,timed_endpoints,91428
+rop_1_6_1,wire_length_um,577251
 rop_deep,bench_backpressure_blends_per_clock,2
 rop_deep,bench_blends_per_clock,2
 rop_deep,bench_cycles,4625
