@@ -272,6 +272,20 @@ expect FAIL "abstract check, the 1.6 abstract against the wide outline" \
 expect_message "no new arc on ['scan_en']" "view comparison, an enable that --added-pin names with no new arc" \
   python3 scripts/compare_views.py --old views/r12 --new views/deep --threshold 5 --new-outline --added-pin scan_en
 
+# Views of releases 1.5.2 and 1.6.1, with scan_en's arcs
+expect PASS "view comparison, release 1.6.1 against release 1.6 with scan_en's new arcs" \
+  python3 scripts/compare_views.py --old views/deep --new views/r161 --threshold 5 --added-pin scan_en
+expect_message "the views hold different arcs" "view comparison, release 1.6.1 against release 1.6 without --added-pin" \
+  python3 scripts/compare_views.py --old views/deep --new views/r161 --threshold 5
+expect PASS "abstract check, the committed 1.5.2 abstract against the wide outline" \
+  python3 scripts/check_lef.py views/r152/rop.lef --outline wide
+expect PASS "timing models, the committed 1.5.2 SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/r152/rop_ss.lib --fast views/r152/rop_ff.lib
+expect PASS "abstract check, the committed 1.6.1 abstract against the tall outline" \
+  python3 scripts/check_lef.py views/r161/rop.lef
+expect PASS "timing models, the committed 1.6.1 SS and FF models" \
+  python3 scripts/check_view_corners.py --slow views/r161/rop_ss.lib --fast views/r161/rop_ff.lib
+
 # Flow slacks against the sign-off's at the same ends
 printf 'ends: max a/D 18.19\nends: min b/D 6.71\n' > $SCRATCH/flow_ends.txt
 printf 'ends: max a/D 18.74\nends: min b/D 5.88\n' > $SCRATCH/signoff_ends.txt
