@@ -1367,44 +1367,38 @@ Core reset mend
 Releases 1.5.2 and 1.6.1 carry the release 1.5.1 and 1.6 functions with two
 mends, and each is laid out once, anew, by its release's own flow. The
 first mend is the release of an arm that the core reset has left without
-quads (resets, above). It adds one comparison and one gate to the target
-state, and the existing comparison of the head quad's token with the shadow
-token serves it. The second times ``scan_en`` in the shift mode.
+quads (resets, above). It adds a gate or two to the target state, because
+the copy condition already compares the head quad's token with the shadow
+token. The second times ``scan_en`` in the shift mode.
 
 Scan enable timing
 ~~~~~~~~~~~~~~~~~~
 
-Up to release 1.6 both modes held ``scan_en`` by case analysis, so no path
-from the port through the enable tree to the scan flops and clock gates was
-timed. The shift constraints of releases 1.5.2 and 1.6.1
-(``rop_shift_1_5_2.sdc`` and ``rop_deep_shift_1_6_1.sdc``) leave it free
-and give it the 4 ns input budget of every shift-mode port, with a hold
-budget of 0 ps, on ``clk``. The shift mode then also times the capture
-paths at 10 ns, so it covers the stuck-at test's capture cycle as well. The
-functional mode still holds ``scan_en`` low, as the mode defines.
+The shift constraints of releases 1.5.2 and 1.6.1
+(``rop_shift_1_5_2.sdc`` and ``rop_deep_shift_1_6_1.sdc``) leave
+``scan_en`` free and give it the 4 ns input budget of every shift-mode port,
+with a hold budget of 0 ps, on ``clk``. The shift mode therefore times the
+port through the enable tree to every scan flop and clock gate, and also the
+capture paths at 10 ns, so it covers the stuck-at test's capture cycle as
+well. The functional mode holds ``scan_en`` low, as the mode defines, and
+releases 1.0 to 1.6 hold it in both modes.
 
-Freed, ``scan_en`` also starts at ``clk``, and so it fell under the
-functional bound of the acknowledge synchronizer (``set_max_delay 888
--from clk`` to its first stage). Both exceptions of that crossing now name
-the first stage's data pin, and its scan enable pin keeps its own checks.
-Measured on the routed release 1.6 database with the flow's extraction, the
-path from ``scan_en`` to that pin was 3.58 ns over the 888 ps bound at FF
-before the change. After it, ``scan_en`` meets hold by +120.6 ps at FF and
-+254 ps at SS through five buffer levels, and the shift mode's worst setup
-and hold are +76.4 ps and +6.7 ps, the crossings' 888 ps bound and the
-functional hold paths, which the shift mode now times as well.
-
-The timing models of both releases are written with ``scan_en`` freed from
-the functional case analysis, so they carry its setup and hold arcs to
-``clk`` and ``ring_clk``. No other table moved on the release 1.6 layout
-when the model was written that way.
+Since ``scan_en`` counts from ``clk``, both exceptions of the acknowledge
+crossing name the first stage's data pin, so that the bound of 888 ps from
+``clk`` does not fall on the stage's scan enable pin, which keeps its own
+setup and hold checks. The timing models of both releases are written
+without the functional case analysis on ``scan_en``, so they carry its
+setup and hold arcs to ``clk`` and ``ring_clk``
+(``runs/core_reset_mend.rst``).
 
 Mend estimates and goals
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each release's netlist differs from its predecessor's by a few dozen cells:
-for release 1.5.2 the minimum and maximum select of release 1.5, which
-synthesis now maps with the rest, and for both the arm release. The layouts
+Each release's RTL differs from its predecessor's in a few gates: for
+release 1.5.2 the minimum and maximum select of release 1.5, which
+synthesis now maps with the rest, and for both the arm release. Synthesis
+of the whole still moves up to a few hundred cells (597 for release 1.6.1,
+``runs/core_reset_mend.rst``). The layouts
 run the flows of releases 1.4 and 1.6, so their figures are expected within
 the spread of a new placement of those flows, and the goals are those of
 releases 1.4 and 1.6 with the same bases
