@@ -70,13 +70,23 @@ layout. Where the flow's repairs added the rest was not broken down.
 Both whole sign-offs of the working tree passed: ``SIGNOFF PASS rop_1_5_2:
 30 passed`` and ``SIGNOFF PASS rop_1_6_1: 30 passed``, each with ``frozen``,
 ``antenna`` and ``levels`` not applicable and ``record`` writing its rows.
-``make release-1-6-1`` judges both from a clean clone.
+
+Releases 1.5.2 (tag ``v1.5.2``) and 1.6.1 (tag ``v1.6.1``) are signed off.
+``make release-1-6-1`` ran from a clean clone of ``47fcd94`` beside the
+locked files in 6,399 s, rebuilt releases 1.0 to 1.4 and 1.6 to their DEF
+hashes, made both new DEFs to their own, and gave ``SIGNOFF PASS rop_1_5_2:
+31 passed`` and ``SIGNOFF PASS rop_1_6_1: 31 passed``, each with
+``frozen``, ``antenna`` and ``levels`` not applicable and the lock, rebuilt
+and record checks passing, and every own check passed
+(``runs/release_1_6_1.rst``). The commits after ``47fcd94`` add check
+tests, documents and records.
 
 The metal ECOs of releases 1.5 and 1.5.1 (``flow/eco_minmax.tcl``,
 ``flow/eco_minmax_route.tcl``, ``flow/eco_minmax_db.tcl`` and the gate maps
 in ``eco_minmax/``) stay in the tree for those releases, outside ``make
-signoff`` and CI. They run at tag ``v1.6`` (commit ``1cc9b74``), whose
-``make signoff`` and ``make layouts-1-6`` build them to their DEF hashes.
+signoff`` and CI. They run at commit ``11544d2``, whose ``make
+layouts-1-6`` rebuilt them to their DEF hashes in release 1.6's release
+run, and at tag ``v1.6``.
 
 Release 1.6
 -----------
