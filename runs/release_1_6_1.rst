@@ -131,3 +131,10 @@ the old RTL, the placement with its checks, that placement's equivalence
 with the RTL and the early sign-off. The check tests of ``6a96b24``, with
 the views of both releases, were not in that run.
 
+
+After the records landed, ``.ci/run`` passed alone from a fresh clone of
+``bb5e601`` with an empty home on the machine's default settings: ``ci: 22
+of 22 stages passed`` in 1,540 s, with the check tests at 85 of 85. The
+function checks of release 1.0 ended 4 minutes in, the stages of release
+1.5.2 took about 8 minutes and those of release 1.6.1 about 5, so CI runs
+5.7 minutes over its 20-minute aim.
