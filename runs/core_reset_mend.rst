@@ -41,6 +41,13 @@ every time, and it failed on release 1.5.2's RTL with the mend left out
 and ``make r161-late-arm-r16`` run the new ``resets`` run on the old RTL
 and pass only when it stops after the sequence's first 20 quads.
 
+The input was first written as a thirteenth bench run, ``late_arm``. The
+sign-off's design check takes twelve runs at most, so it went into the
+``resets`` run before any sign-off ran. The first ``make r161-function`` on
+the replaced machine failed before any check, because pytest was not
+installed there (``No module named pytest``). After its install the same
+target passed.
+
 Scan enable
 -----------
 
