@@ -107,13 +107,15 @@ can be asserted alone:
 
 - After a core reset (``rst_n``), arm again. The shadow keeps its fields, so
   an arm packet with the next draw's token is enough. Any token can be armed
-  after it, the one active before the reset included. Quads, fills and
-  drains that had not left the block are lost, and lines that had a quad or
-  a fill in progress must be filled again before use. In releases 1.5.2 and
-  1.6.1 this holds whatever the timing of an arm that was on the ring at the
-  reset. In releases 1.0 to 1.6 such an arm can be kept and hold the ring
-  (``doc/interface.rst``, resets), so reset the core only while no arm is on
-  its way to the slice, or reset the ring of every slice and the
+  after it, the one active before the reset included, but arm the token of
+  an arm that was on its way at the reset again only with that arm's state,
+  because the first quad of that token may still copy the kept arm. Quads,
+  fills and drains that had not left the block are lost, and lines that had
+  a quad or a fill in progress must be filled again before use. In releases
+  1.5.2 and 1.6.1 this holds whatever the timing of an arm that was on the
+  ring at the reset. In releases 1.0 to 1.6 such an arm can be kept and hold
+  the ring (``doc/interface.rst``, resets), so reset the core only while no
+  arm is on its way to the slice, or reset the ring of every slice and the
   configuration source with it.
 - After a ring reset (``ring_rst_n``), send the state of the last draw that
   you armed before the reset again, arm its token again, because its quads

@@ -381,10 +381,12 @@ the blend pipeline and the drain buffer. Transfers that had completed on
 ``quad``, ``fill`` or ``drain`` before the reset are lost unless they had
 drained. The active state becomes invalid, so no quad issues until the ring
 arms a token again. Any token can then be armed, the one that was active
-before the reset included. Cache lines that had a quad or a fill in progress
-at the reset hold undefined data until they are filled again. Other lines
-keep their data. After power-up every line is undefined, so the L2 must fill
-a line before the first quad that uses it.
+before the reset included, but arm the token of an arm that was on its way
+at the reset again only with that arm's state, because the first quad of
+that token may still copy the kept arm. Cache lines that had a quad or a
+fill in progress at the reset hold undefined data until they are filled
+again. Other lines keep their data. After power-up every line is undefined,
+so the L2 must fill a line before the first quad that uses it.
 
 An arm whose bytes were on the ring at a core reset may be released by the
 reset without a copy, or kept. In releases 1.5.2 and 1.6.1 which of the two
