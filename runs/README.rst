@@ -114,3 +114,4 @@ of the last whole sign-off run, written by its ``--record`` option.
    "CI after releases 1.5.2 and 1.6.1", "bb5e601", ".ci/run from a fresh clone, empty home, alone, 22 of 22 stages in 1,540 s, check tests 85 of 85", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6_1.rst"
    "1.6.1 function checks, first try", "61c0968", "make r161-function FAIL before any check (pytest not installed on the machine); PASS after its install", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "core_reset_mend.rst"
    "CI of the last 1.6.1 records", "4e51f0b", ".ci/run from a fresh clone, empty home, alone, 22 of 22 stages in 1,421 s, check tests 85 of 85", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6_1.rst"
+   "CI after the core reset arming text", "24b3881", ".ci/run from a fresh clone, empty home, alone, 22 of 22 stages in 1,376 s, check tests 85 of 85", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "release_1_6_1.rst"

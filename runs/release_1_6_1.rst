@@ -138,3 +138,9 @@ of 22 stages passed`` in 1,540 s, with the check tests at 85 of 85. The
 function checks of release 1.0 ended 4 minutes in, the stages of release
 1.5.2 took about 8 minutes and those of release 1.6.1 about 5, so CI runs
 5.7 minutes over its 20-minute aim.
+
+Two later runs passed alone from fresh clones with an empty home: ``ci: 22
+of 22 stages passed`` in 1,421 s from ``4e51f0b`` and in 1,376 s from
+``24b3881``, with the check tests at 85 of 85 in both. ``24b3881`` changed
+only two sentences of the interface document and the integration notes, so
+that run repeats the stages of ``4e51f0b`` on the same design.
